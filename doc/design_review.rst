@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was worked through by reviewers who had only the requirements and the
+plan, each looking for faults they could show with a concrete case. The table
+keeps what they found, what we changed, and the test or run that covers it.
+Cases 13 to 15 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With the cross-band buses registered at both ends, lanes 2 and 3 get the
+       lane 0 and 1 coefficients and the next beat's lane 0 errors one cycle
+       late, and the coefficient write moves to 12 cycles after the decision,
+       over the limit of 11.
+     - serious
+     - The coefficient broadcast (MUL) and the next beat's errors (COR) cross
+       without a far-end register, with about 1 ns of wire inside the stage.
+       The write is latched 10 cycles after the decision.
+     - Bench case ``forwarding`` (reads of the same pattern 9 and 10 cycles
+       after a decision, against the model); placed timing of the MUL and COR
+       paths between bands at slow.
+   * - 2
+     - The write of cycle 2 was never compared, so lane 0 meeting one pattern in
+       beats 0 and 7 lost beat 0's update, and a statistics pattern in beats 0
+       and 5 ended with count 1.
+     - serious
+     - The write of cycle 2 is compared in cycle 3 from a registered copy, with
+       the collision write and the write of cycle 3, newest first.
+     - Bench case ``forwarding``: one pattern repeated in one lane at every
+       distance from 1 to 10 beats, coefficients and statistics.
+   * - 3
+     - Lane clock gates enabled only for measured samples left the lanes that
+       hold context samples off at a run's start, so the first measured errors
+       used stale products.
+     - serious
+     - A lane's gate is on while its pipeline holds any beat of a run, and
+       during bank access and clear.
+     - Bench case ``idle_start``; the same on the netlists in gate-level
+       simulation.
+   * - 4
+     - An enable that gated the context generator froze the run counter and
+       history, so after re-enabling mixed patterns were measured at once.
+     - serious
+     - Enable, run tracking and measured flags are on the ungated clock.
+     - Bench case ``enable_toggle``: enable cleared and set again in
+       mid-sector, and cleared in each cycle of a run's end.
+   * - 5
+     - An alignment buffer gated by the enable measured up to 20 stale samples
+       from before the last disable when the delay was above T+7.
+     - serious
+     - The buffer shifts on every valid beat; samples from before the run are
+       context only (``M = max(T+7, D)``).
+     - Bench case ``align``: delays 0, a middle value and 31, each after a
+       disable with different data.
+   * - 6
+     - Resetting the handshake's held data let an acknowledge already in the
+       synchronizer return zero data, and ``reg_rst_n`` during a request gave a
+       torn address or data.
+     - serious
+     - Held address, write data and read data are not reset and load only at a
+       transfer's start; a transfer that saw the ``clk`` reset ends with
+       ``reg_err``; after ``reg_rst_n`` the port waits for the acknowledge to
+       fall.
+     - Bench run ``resets``: each reset alone in each cycle of a transfer, at
+       its minimum length, and an access in the first cycle after each reset.
+   * - 7
+     - Products across the R1/R2 strip needed about 376 crossings, 70% of the
+       corridor tracks at T = 4.
+     - serious
+     - Only the 18-bit coefficient and sign, 8-bit errors, aligned samples, raw
+       decisions and a narrow bank-access bus cross: about 220 wires.
+     - Global-route congestion of the corridors at every floorplan change.
+   * - 8
+     - Bank pages numbered ``3l+n`` put lane 0's coefficient bank on the
+       register page.
+     - minor
+     - Bank pages are ``3l+n+1``.
+     - Bench run ``regmap``: every bank page written and read.
+   * - 9
+     - The model formula indexed one shared table though each lane owns its
+       bank.
+     - minor
+     - Tables ``s_l`` and ``m_l`` per lane, ``l = k mod 4``.
+     - The model keeps a table per lane; every case compares all twelve banks.
+   * - 10
+     - Clearing or writing one statistics bank alone could let the error sum
+       wrap.
+     - minor
+     - A clear acts on both statistics banks of a lane, and the error sum
+       saturates.
+     - Bench case ``saturation``: near-full statistics written by firmware,
+       then a run.
+   * - 11
+     - The clock pin at the corridor mouths was 0.7 mm from the south-east
+       corner, which R0's east macro covers.
+     - minor
+     - ``clk`` and ``rst_n`` sit on the east edge just above R0.
+     - Floorplan check in CI (pin sides).
+   * - 12
+     - With the readback input delay's minimum at 0 and a clock near 3 ns, the
+       38 readback inputs miss hold by about 0.24 ns.
+     - minor
+     - Accepted: hold cells on the readback inputs.
+     - Hold at slow and fast in the sign-off run.
+   * - 13
+     - An asynchronous ``rst_n`` just before the edge that latches a
+       statistics write reaches the two statistics macros at different times,
+       so one takes the write and the other does not, and a count of 0x00FF
+       becomes 0.
+     - serious
+     - Flops that drive macro pins and clock-gate enables take a reset whose
+       assertion is also synchronized to ``clk``, so each write is made in
+       full or not at all. The minimum ``rst_n`` length covers the extra
+       stage.
+     - Bench run ``resets`` (reset in mid-traffic); the reset structure is
+       checked in the netlist by the crossing check.
+   * - 14
+     - Setting the enable during a clear lets the pipeline and the clear share
+       port B, and the access rule did not say which wins.
+     - serious
+     - BUSY includes a clear. A write that sets ENABLE while BUSY completes
+       with ``reg_err``; clearing ENABLE is always accepted.
+     - Bench run ``regmap`` (enable set during a clear).
+   * - 15
+     - At T = 3, or with the cell area 11% under the T = 4 estimate, the core
+       narrows, the corridors shrink to about 85 um and 292 wires (with
+       configuration to band A) need more than their 240 tracks.
+     - serious
+     - Still open: DERIV_TAPS stays at 4 and the corridors are sized from the
+       synthesized area; the congestion map of the corridors is read at every
+       floorplan change.
+     - Global-route congestion report of the corridors (runs/).

@@ -1,0 +1,323 @@
+WPC engine interface
+====================
+
+The engine has three interfaces: the readback stream from the read channel on
+``clk``, the firmware register port on ``reg_clk``, and the interrupt. Scan ports
+are used only by test.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 137 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - ``clk`` domain reset, active low
+   * - ``rb_sample``
+     - in
+     - 32
+     - ``clk``
+     - four equalized samples, lane ``l`` in ``[8l+7:8l]``, signed
+   * - ``rb_decision``
+     - in
+     - 4
+     - ``clk``
+     - four detector decisions, lane ``l`` in bit ``l``
+   * - ``rb_gate``
+     - in
+     - 1
+     - ``clk``
+     - sector gate, high during measurement sectors
+   * - ``rb_valid``
+     - in
+     - 1
+     - ``clk``
+     - the beat on ``rb_sample`` and ``rb_decision`` is valid
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - ``reg_clk`` domain reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - request, held until ``reg_ack``
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 write, 0 read; held with ``reg_req``
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - page in ``[11:8]``, word in ``[7:0]``; held with ``reg_req``
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data; held with ``reg_req``
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ack``
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - one-cycle acknowledge
+   * - ``reg_err``
+     - out
+     - 1
+     - ``reg_clk``
+     - the request had no effect, valid with ``reg_ack``
+   * - ``irq``
+     - out
+     - 1
+     - ``reg_clk``
+     - interrupt, level, active high
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - static test mode, bypasses reset synchronizers; 0 in function
+   * - ``scan_in``
+     - in
+     - 9
+     - 
+     - scan chain inputs, chain 8 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - 
+     - scan chain outputs; 0 until the chains are stitched
+
+Readback stream
+---------------
+
+The read channel drives a beat every cycle in which ``rb_valid`` is high. There
+is no back-pressure. Beats with ``rb_valid`` low are ignored except that they end
+a run. ``rb_gate`` is sampled with each beat. The inputs are registered at the
+first ``clk`` edge, so the channel's launch flops and the engine's input register
+share the clock tree's insertion delay budget.
+
+Register port transfers
+-----------------------
+
+Firmware raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+and holds them until ``reg_ack`` is high for one ``reg_clk`` cycle. In that cycle
+``reg_rdata`` carries the read data (0 for writes and for errors) and
+``reg_err`` tells whether the request had no effect. ``reg_rdata`` and
+``reg_err`` hold their values until the next acknowledge. ``reg_req`` must be
+low for at least one cycle after ``reg_ack`` before the next request. A transfer
+takes about 3 ``reg_clk`` and 4 ``clk`` cycles plus the access, and bank
+reads take two more ``clk`` cycles.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - page ``reg_addr[11:8]``
+     - contents
+   * - 0
+     - registers
+   * - ``3l + n + 1``
+     - bank ``n`` of lane ``l``, one 32-bit word per pattern ``reg_addr[7:0]``;
+       ``n`` = 0 coefficient, 1 statistics 0, 2 statistics 1
+   * - 13 to 15
+     - unmapped
+
+Registers
+---------
+
+Word addresses are ``reg_addr[7:0]`` on page 0. Unlisted bits read 0 and ignore
+writes. All reset values are 0 except ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``[31:16]`` 0x5750, ``[15:8]`` revision 0x01, ``[7:0]`` ``DERIV_TAPS``
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - ``[0]`` ENABLE
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - ``[0]`` BUSY (a clear is running or the pipeline holds a beat of a run),
+       ``[1]`` CLEARING, ``[2]`` RUN (the last beat in the input register was in
+       a run)
+   * - 0x03
+     - ``ALIGN``
+     - RW
+     - ``[4:0]`` DELAY, samples of delay from sample to decision
+   * - 0x04
+     - ``STEP``
+     - RW
+     - ``[3:0]`` STEP_S, ``[11:8]`` STEP_M
+   * - 0x05
+     - ``LINEAR0``
+     - RW
+     - ``h[0]`` in ``[7:0]``, ``h[1]`` in ``[15:8]``, ``h[2]`` in ``[23:16]``,
+       ``h[3]`` in ``[31:24]``
+   * - 0x06
+     - ``LINEAR1``
+     - RW
+     - ``h[4]`` in ``[7:0]``
+   * - 0x07
+     - ``SHIFT0``
+     - RW
+     - ``q[0]`` to ``q[3]`` in bytes 0 to 3; a byte ``j >= DERIV_TAPS`` reads 0
+   * - 0x08
+     - ``SHIFT1``
+     - RW
+     - ``q[4]`` in ``[7:0]`` when ``DERIV_TAPS`` is 5, else reads 0
+   * - 0x09
+     - ``ERASE``
+     - RW
+     - ``r`` in ``[7:0]``
+   * - 0x0A
+     - ``CLEAR``
+     - WO
+     - ``[3:0]`` coefficient banks of lanes 0 to 3, ``[7:4]`` statistics banks
+       (both) of lanes 0 to 3; reads 0
+   * - 0x0B
+     - ``IRQ_STATUS``
+     - RW1C
+     - ``[0]`` CLEAR_DONE, ``[1]`` RUN_END, ``[2]`` COUNT_FROZEN
+   * - 0x0C
+     - ``IRQ_ENABLE``
+     - RW
+     - same bits as ``IRQ_STATUS``
+   * - 0x0D
+     - ``SAMPLES``
+     - RW
+     - measured samples since last written, wraps at 2^32
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. CLEAR_DONE is set
+when a clear finishes, RUN_END when the pipeline has finished every beat of a
+run (the banks are then settled), and COUNT_FROZEN when a statistics update
+brings a count to 65,535. RUN_END is set for every run, also one too short to
+measure a sample. A firmware write of 65,535 into a count does not set
+COUNT_FROZEN. ``SAMPLES`` counts every measured sample, also one whose
+statistics entry is frozen. A ``CLEAR`` write with no bank selected runs the
+same 256 cycles, writes nothing and sets CLEAR_DONE.
+
+Bank words
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - bits
+     - field
+   * - coefficient
+     - ``[15:0]``, ``[31:16]``
+     - ``s`` (Q8.8), ``m`` (Q8.8)
+   * - statistics 0
+     - ``[23:0]``, ``[31:24]``
+     - error sum (signed), count bits 7:0
+   * - statistics 1
+     - ``[23:0]``, ``[31:24]``
+     - squared-error sum (unsigned), count bits 15:8
+
+Access rules
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - accepted when
+     - otherwise
+   * - read of any register
+     - always
+     -
+   * - write of ``CTRL`` with ENABLE 0
+     - always
+     -
+   * - write of ``CTRL`` with ENABLE 1
+     - not BUSY, or already enabled
+     - ``reg_err``, no effect
+   * - write of ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - always
+     -
+   * - write of ``ALIGN``, ``STEP``, ``LINEAR*``, ``SHIFT*``, ``ERASE``,
+       ``CLEAR``, ``SAMPLES``
+     - not enabled and not BUSY
+     - ``reg_err``, no effect
+   * - write of ``ID``, ``STATUS``
+     - never
+     - ``reg_err``
+   * - bank read or write
+     - not enabled and not BUSY
+     - ``reg_err``, no effect, ``reg_rdata`` 0
+   * - unmapped page or word
+     - never
+     - ``reg_err``, ``reg_rdata`` 0
+
+Requests that meet
+------------------
+
+The engine serves one register transfer at a time, so only the following can
+meet, and each has one outcome.
+
+* Measurement against firmware access. Banks and configuration are written only
+  while the engine is disabled and idle, so firmware never sees or makes a torn
+  or half-updated entry. Clearing ENABLE ends the run at once. The beats already
+  in the pipeline finish their updates, and BUSY stays high until they have.
+* Enable against a clear. A clear makes the engine BUSY. Setting ENABLE during a
+  clear completes with ``reg_err`` and no effect. Clearing ENABLE is always
+  accepted.
+* Clear against bank access. A bank access during a clear completes with
+  ``reg_err``. A clear writes zero to every word of the selected banks through
+  port B in 256 ``clk`` cycles, and always clears both statistics banks of a lane
+  together.
+* Read during write inside the engine. A port A read and a port B write of the
+  same word latched at one edge return the written data (collision bypass).
+* A ``rst_n`` assertion during a transfer. The transfer completes with
+  ``reg_err`` within 4 ``reg_clk`` cycles of the assertion. A bank write that
+  the ``clk`` side had already made stays made. Every register returns to its
+  reset value.
+* A request while ``rst_n`` is low. It completes with ``reg_err`` and no effect.
+* A ``reg_rst_n`` assertion during a transfer. ``reg_ack`` stays low. The access
+  may or may not take effect, and is never torn. After the reset the port waits
+  for the ``clk`` side to drop its acknowledge, so the first request after a
+  reset is served in full.
+* A ``rst_n`` assertion while the engine writes a bank. Each write is made in
+  full on both statistics banks or not at all.

@@ -1,0 +1,343 @@
+WPC engine specification
+========================
+
+The write precompensation engine (``wpc``) measures the nonlinear write effects
+seen by the read channel of a disk drive SoC. During measurement sectors it fits
+a per-pattern readback model by LMS and keeps per-pattern error statistics, so
+that firmware can choose the write precompensation of each bit pattern. The
+block is one flat level in IHP SG13G2 with twelve two-port 256x32 SRAMs, and
+runs at 137 MHz (7.30 ns) at the slow corner (1.08 V, 125 C).
+
+Each cycle the read channel delivers four equalized 8-bit samples and four
+detector decisions (a beat), with a sector gate and a valid. The engine never
+stalls, so it processes 548 Msample/s. Ports, registers and the order of
+competing requests are given in :doc:`interface`.
+
+Readback model
+--------------
+
+Decisions are bits ``a[k]``. We use the NRZ value ``x[k] = 2a[k] - 1`` and the
+transition ``b[k] = a[k] - a[k-1]`` (-1, 0 or +1). The pattern of sample ``k`` is
+the eight preceding decisions, ``p[k] = {a[k-8], ..., a[k-1]}``, with ``a[k-1]``
+in bit 0 and ``a[k-8]`` in bit 7.
+
+Sample ``k`` belongs to lane ``L(k) = k mod 4``. Each lane owns a coefficient
+table with two 16-bit terms per pattern, ``s_l[p]`` (nonlinear transition shift)
+and ``m_l[p]`` (partial-erasure amplitude loss), and only that lane updates it.
+The estimate of sample ``y[k]`` is
+
+.. code-block:: text
+
+   yhat[k] = sum_{i=0..4}   h[i] x[k-i]
+           + sum_{j=0..T-1} q[j] b[k-j] s_L(k-j)[p[k-j]]
+           + r b[k] m_L(k)[p[k]]
+
+where ``T`` is the derivative-response tap count (parameter ``DERIV_TAPS``, 3 to
+5, built at 4). The error is ``e[k] = sat8(y[k] - round(yhat[k]))``.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - sample ``y``
+     - 8
+     - signed integer, sample units
+   * - linear target ``h[0..4]``
+     - 8 each
+     - signed integer, sample units
+   * - derivative response ``q[0..T-1]``, erasure gain ``r``
+     - 8 each
+     - signed Q1.7 (code / 128)
+   * - coefficients ``s``, ``m``
+     - 16 each
+     - signed Q8.8 (code / 256)
+   * - error ``e``
+     - 8
+     - signed integer, saturated to -128 .. 127
+
+All arithmetic below is on integer codes and exact. The estimate is formed with
+15 fraction bits::
+
+   Y    = (sum_i h[i] x[k-i]) * 2^15
+        + sum_j b[k-j] * (q[j] * s_L(k-j)[p[k-j]])
+        + b[k] * (r * m_L(k)[p[k]])
+   est  = (Y + 2^14) >> 15          arithmetic shift (rounds half up)
+   e[k] = clamp(y[k] - est, -128, 127)
+
+``Y`` fits in 28 bits signed for every input.
+
+Coefficient update
+~~~~~~~~~~~~~~~~~~
+
+A transition (``b[k] != 0``) whose whole error window ``e[k] .. e[k+T-1]`` is
+measured (see Runs) updates both terms of its own pattern in its own lane::
+
+   Gs = b[k] * sum_{j=0..T-1} q[j] * e[k+j]
+   Gm = b[k] * r * e[k]
+   ds = clamp((Gs + Rs) >> STEP_S, -32768, 32767)     Rs = 2^(STEP_S-1), or 0 when STEP_S = 0
+   dm = clamp((Gm + Rm) >> STEP_M, -32768, 32767)     Rm likewise
+   s_L(k)[p[k]] = clamp(s + ds, -32768, 32767)
+   m_L(k)[p[k]] = clamp(m + dm, -32768, 32767)
+
+``STEP_S`` and ``STEP_M`` are 4-bit step shifts (0 to 15). The increment is
+saturated to 16 bits before the add, so the final accumulate is a 16-bit
+saturating add. ``s`` and ``m`` on the right are the values the bank holds when
+the write is latched (see Timing at the banks): the update is an atomic
+read-modify-write at its write edge. A sample without a transition writes
+nothing.
+
+Statistics
+~~~~~~~~~~
+
+Every measured sample ``k`` updates the entry ``p[k]`` of lane ``L(k)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - update
+   * - count
+     - 16, unsigned
+     - +1
+   * - error sum
+     - 24, signed
+     - + e, saturating at -2^23 and 2^23-1
+   * - squared-error sum
+     - 24, unsigned
+     - + e*e, saturating at 2^24-1
+
+An entry whose count is 65,535 is frozen: none of its fields changes and
+nothing is written. The error sum saturates even though a frozen count keeps it
+in range from zero, because firmware may preset any value. Like the
+coefficients, a statistics update is an atomic read-modify-write at its write
+edge.
+
+Runs and measured samples
+-------------------------
+
+A run is a stretch of consecutive cycles in which ``rb_valid``, ``rb_gate`` and
+``CTRL.ENABLE`` are all high at the input register. A cycle with any of them low
+ends the run. Cycles with ``rb_valid`` low carry no beat, but they still end the
+run.
+
+Samples are indexed in the order of valid beats: beat ``c`` carries samples
+``4c`` to ``4c+3``, lane ``l`` in ``rb_sample[8l+7:8l]`` and
+``rb_decision[l]``. The detector's decisions lag its samples by a fixed number of
+samples, ``D = ALIGN.DELAY`` (0 to 31), so the sample that meets decision ``n`` is
+the one that arrived ``D`` samples earlier: ``y[n] = rb_sample stream[n - D]``.
+The alignment buffer and the decision history advance on every valid beat,
+whether or not the engine is enabled and whether or not the gate is high.
+
+With a run that starts at beat ``c0``, sample ``n`` is measured when
+
+.. code-block:: text
+
+   n - 4*c0 >= M,    M = max(T + 7, D)
+
+The first bound makes sure that every decision the estimate needs
+(``a[n-T-7] .. a[n]``) came inside the run. The second makes sure that the
+aligned sample itself arrived inside the run, so samples that sat in the
+alignment buffer when the run started are never measured. A measured sample
+updates statistics. A transition at ``k`` updates coefficients when ``k`` and
+``k+T-1`` are both measured in the same run. Because a run ends at its first
+missing beat, the last beat of a run updates only the transitions whose window
+ends inside that beat.
+
+Clearing the enable ends the run at once for the next beat. A beat that entered
+the pipeline inside a run completes all of its updates, whatever the enable does
+afterwards.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a beat sits in the input register. All four lanes
+run the same pipeline. Edge ``E(n)`` is the rising edge of ``clk`` that starts
+cycle ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - IN
+     - readback inputs registered at the west edge
+   * - 1
+     - CTX
+     - aligned sample, pattern, transition, NRZ history, linear target, measured
+       flag; bank read address registered and presented to port A
+   * - 2
+     - RD
+     - port A reads the coefficient bank and both statistics banks (latched at
+       ``E(2)``); read data registered at ``E(3)`` with no logic before the
+       register; the previous write register copied for the next compare
+   * - 3
+     - MUL
+     - collision and forwarding selects; each lane sends its ``s`` and ``b`` to
+       the other lanes; each lane forms ``q[j] * s`` for each transition of its
+       window and ``r * m`` for its own
+   * - 4
+     - EST
+     - estimate from this beat's products and the previous beat's (held one
+       cycle); error saturated and registered
+   * - 5
+     - ERR
+     - ``e * e``; errors held for the window
+   * - 6
+     - COR
+     - window correlation from this beat's errors and the next beat's (taken
+       from the other lanes' ERR registers); statistics accumulate with
+       forwarding
+   * - 7
+     - STEP
+     - step shifts and rounding; statistics write latched by the macros at
+       ``E(8)``
+   * - 8
+     - ACC
+     - final accumulate with same-pattern forwarding: 8-bit compare with the
+       newest write, select, 16-bit saturating add
+   * - 9
+     - WR
+     - coefficient write on port B, latched by the macro at ``E(10)``
+
+Two transfers between the bands are not registered at the far end: the
+coefficient broadcast in MUL and the next beat's errors in COR. Their wire is
+budgeted inside those stages (about 1 ns at slow for 2.5 mm). A register at the
+far end would move the coefficient write to 12 cycles.
+
+Timing at the banks
+~~~~~~~~~~~~~~~~~~~
+
+For a beat in the input register in cycle ``t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - port
+     - latched at
+   * - coefficient and statistics reads
+     - A
+     - ``E(t+2)``
+   * - statistics write
+     - B
+     - ``E(t+8)``
+   * - coefficient write
+     - B
+     - ``E(t+10)``
+
+A read latched at an edge returns every write latched at that edge or before.
+The macro itself returns undefined data when port A reads the address that port
+B writes at the same edge, so the design compares the two addresses and returns
+the write data instead (collision bypass). This covers both the estimate path
+and the base that the update carries.
+
+So a coefficient update is visible to a read of the same pattern latched 10
+cycles after its decision was registered, against the limit of 11, and this
+delay is exact: the reference model and the testbench use 10. A read latched
+one cycle earlier (9 cycles) does not see it.
+
+Between its read and its own write an update carries its base value, which is
+replaced whenever a newer write has the same pattern. For coefficients that is
+seven writes (beats ``c-7`` to ``c-1``, latched at ``E(t+3)`` to ``E(t+9)``) and
+for statistics five (``c-5`` to ``c-1``, ``E(t+3)`` to ``E(t+7)``). The write of
+cycle 2 is compared in cycle 3 from a registered copy, together with the
+collision write and the write of cycle 3, newest first. The final stage compares
+only the newest write, so the loop from the write register through compare,
+select and add back to the write register is one cycle.
+
+The estimate reads without forwarding, so it may use a coefficient up to seven
+updates old. That staleness is part of the model.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 7.30 ns, 40 ns in scan shift
+     - readback, datapath, banks, registers
+   * - ``reg_clk``
+     - 10.0 ns, 40 ns in scan shift
+     - register port and interrupt output
+
+The clocks are asynchronous. Every register and every bank access lives in the
+``clk`` domain. The ``reg_clk`` side holds the request/acknowledge port and moves
+each access across by a four-phase handshake. Request and acknowledge pass
+through two-flop synchronizers. The held address, write data and read data are
+stable whenever the synchronized request or acknowledge that qualifies them is
+seen. The interrupt is a level, synchronized into ``reg_clk``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each lane has one clock gate (``sg13g2_slgcp_1``) on its pipeline and its three
+macros. It is enabled while the lane's pipeline holds any beat of a run
+(measured or context), during a bank access to the lane and during a clear, so
+the lanes idle outside the sector gate. Pipeline valid flags are cleared before
+the gate closes, so a macro never sees a stale write enable when its clock
+restarts. The alignment buffer is gated by the valid beat alone. The enable
+register, the run tracking and the measured flags are on the ungated clock, so
+that clearing the enable in mid-sector is seen at once. The gates' test enable
+is ``scan_en``.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Each is asserted asynchronously and released through a two-flop synchronizer.
+The flops that drive macro pins and clock-gate enables take a second copy of
+the reset whose assertion is also synchronized to ``clk``, so that a reset
+arriving just before an edge never splits a write between the two statistics
+macros or shortens a macro clock pulse. Bank contents are never reset. Neither
+are the handshake's held address, write data and read data registers, which load
+only at the start of a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``reg_clk`` cycles
+     - registers (to their reset values), pipeline, clear engine, clk side of
+       the handshake; ``irq`` falls within 4 ``reg_clk`` cycles
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - request side of the handshake, ``reg_ack``, ``reg_err``, ``reg_rdata``,
+       ``irq``
+
+While the ``clk`` domain is in reset, and for any transfer during which the
+``reg_clk`` side saw that reset, the request completes with ``reg_err`` and no
+effect. A request in flight when ``reg_rst_n`` asserts may or may not take
+effect and is never torn. After its reset the ``reg_clk`` side waits for the
+acknowledge to fall before it starts a new transfer. No port accepts a transfer
+while the logic behind it is in reset. ``interface.rst`` gives the outcome at
+the ports.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The SDC modes are ``func`` and ``shift``. Scan is full, in nine chains stitched
+by placement: eight on ``clk`` and one on ``reg_clk``. No chain crosses clocks or
+ends on a synchronizer's first stage. ``test_mode`` is static during test and
+bypasses the reset synchronizers. ``scan_en`` is the test enable of every clock
+gate.
+
+Sizing
+------
+
+``DERIV_TAPS`` sets the number of products per lane and the width of the window
+correlation, and so moves the cell count most. The planned value is 4.
