@@ -135,8 +135,9 @@ and holds them until ``reg_ack`` is high for one ``reg_clk`` cycle. In that cycl
 ``reg_err`` tells whether the request had no effect. ``reg_rdata`` and
 ``reg_err`` hold their values until the next acknowledge. ``reg_req`` must be
 low for at least one cycle after ``reg_ack`` before the next request. A transfer
-takes about 3 ``reg_clk`` and 4 ``clk`` cycles plus the access, and bank
-reads take two more ``clk`` cycles.
+takes about 5 ``reg_clk`` cycles for a register and 10 for a bank word, and
+back-to-back transfers about 8 and 13, because each waits for the previous
+acknowledge to fall.
 
 Address map
 -----------
@@ -315,6 +316,13 @@ meet, and each has one outcome.
   the ``clk`` side had already made stays made. Every register returns to its
   reset value.
 * A request while ``rst_n`` is low. It completes with ``reg_err`` and no effect.
+  So can a request made in the first 60 ns after ``rst_n`` rises, while the
+  ``reg_clk`` side still sees the reset; after that every request is served.
+* A ``rst_n`` assertion before the ``reg_clk`` edge that raises ``reg_ack``.
+  The transfer completes with ``reg_err``, even when its access was already
+  made.
+* An ``IRQ_STATUS`` write that clears a bit in the cycle in which its event
+  sets it. The event wins and the bit stays set.
 * A ``reg_rst_n`` assertion during a transfer. ``reg_ack`` stays low. The access
   may or may not take effect, and is never torn. After the reset the port waits
   for the ``clk`` side to drop its acknowledge, so the first request after a

@@ -33,7 +33,7 @@ The estimate of sample ``y[k]`` is
            + r b[k] m_L(k)[p[k]]
 
 where ``T`` is the derivative-response tap count (parameter ``DERIV_TAPS``, 3 to
-5, built at 4). The error is ``e[k] = sat8(y[k] - round(yhat[k]))``.
+5, built at 3; see Sizing). The error is ``e[k] = sat8(y[k] - round(yhat[k]))``.
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
@@ -340,4 +340,10 @@ Sizing
 ------
 
 ``DERIV_TAPS`` sets the number of products per lane and the width of the window
-correlation, and so moves the cell count most. The planned value is 4.
+correlation, and so moves the cell count most. The plan put it at 4 and allowed
+3 to 5 after trial synthesis. The first full synthesis counted 47,892 cells at
+4 (without synthesis buffers and ties), each tap costing about 1,550 cells per
+lane, so we build at 3, the value nearest the planned 32,000 cells. The counts
+for each value are recorded in ``runs/``. The design stays above the plan
+because the forwarding storage and the multipliers are larger than the plan
+assumed; nothing was added or removed to move the count.
