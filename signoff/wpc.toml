@@ -25,3 +25,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# PORTS IN SHIFT MODE AND SCAN
+# The readback and register budgets hold in shift as in function; scan ports come from the tester next to the block.
+[[timing.port]]
+name = "rb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["reg_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
