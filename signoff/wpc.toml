@@ -43,3 +43,33 @@ output_ns = [0.0, 5.0]
 name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq_line", "u_cdc.acknowledge", "u_cdc.requesting"]
+reason = "interrupt, acknowledge and request are levels that cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_cdc.engine_ready_sync", "u_cdc.u_sync_engine_ready.first_stage", "u_reset.released", "u_reset.u_sync_reset.first_stage"]
+reason = "rst_n asserts asynchronously and is released through the clk reset synchronizer; the reg_clk side sees it through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_reset.released", "u_reg_reset.u_sync_reset.first_stage"]
+reason = "reg_rst_n asserts asynchronously and is released through the reg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_addr", "access_wdata", "access_write"]
+reason = "the held request loads only at a transfer's start and is read in clk only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_rdata", "u_cdc.held_error"]
+reason = "the held response loads before the acknowledge rises and is read in reg_clk only after the synchronized acknowledge rises"

@@ -1,0 +1,70 @@
+source [file dirname [info script]]/lib.tcl
+
+load_stage place
+source $flow_dir/routing_layers.tcl
+
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/congestion.markers.rpt
+write_guides $build/congestion.guide
+
+# CORRIDORS
+# Nets that cross the middle of the R1 and R2 strip in each corridor, per vertical layer, from the route guides
+set db_block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+}
+set columns [lsort -real -index 0 -unique [lmap box $macro_boxes {list [lindex $box 0] [lindex $box 2]}]]
+set bottoms [lsort -real -unique [lmap box $macro_boxes {lindex $box 1}]]
+set tops [lsort -real -unique [lmap box $macro_boxes {lindex $box 3}]]
+set middle [expr {([lindex $tops 1] + [lindex $bottoms 2]) / 2}]
+
+set corridors {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  lappend corridors [list [lindex $left 1] [lindex $right 0]]
+}
+set crossings [dict create]
+set file [open $build/congestion.guide]
+set net ""
+while {[gets $file line] >= 0} {
+  if {$line eq "(" } continue
+  if {$line eq ")"} { set net ""; continue }
+  if {[llength $line] == 1} { set net $line; continue }
+  lassign $line x0 y0 x1 y1 layer
+  if {$layer ni {Metal2 Metal4}} continue
+  set x0 [ord::dbu_to_microns $x0]
+  set x1 [ord::dbu_to_microns $x1]
+  set y0 [ord::dbu_to_microns $y0]
+  set y1 [ord::dbu_to_microns $y1]
+  if {$y0 > $middle || $y1 < $middle} continue
+  set index 0
+  foreach corridor $corridors {
+    lassign $corridor c0 c1
+    if {$x1 > $c0 && $x0 < $c1} { dict set crossings $index,$layer $net 1 }
+    incr index
+  }
+}
+close $file
+
+set lines [list [format "corridor crossings at y %.1f um (R1 and R2 strip)" $middle]]
+set index 0
+foreach corridor $corridors {
+  lassign $corridor c0 c1
+  set tracks [expr {int(($c1 - $c0) / $track_pitch_x)}]
+  set total 0
+  set parts {}
+  foreach layer {Metal2 Metal4} {
+    set count [expr {[dict exists $crossings $index,$layer] ? [dict size [dict get $crossings $index,$layer]] : 0}]
+    incr total $count
+    lappend parts [format "%s %d of %d tracks (%.0f%%)" $layer $count $tracks [expr {100.0 * $count / $tracks}]]
+  }
+  lappend lines [format "corridor %d, x %.1f to %.1f um: %s" $index $c0 $c1 [join $parts ", "]]
+  incr index
+}
+puts [join $lines "\n"]
+set report [open $build/reports/congestion.rpt.tmp w]
+puts $report [join $lines "\n"]
+close $report
+file rename -force $build/reports/congestion.rpt.tmp $build/reports/congestion.rpt

@@ -1,0 +1,13 @@
+source [file dirname [info script]]/lib.tcl
+
+load_stage antenna 1
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_db $build/final.odb
+write_verilog $build/final.v
+write_def $build/final.def
+estimate_parasitics -placement
+report_timing_summary final

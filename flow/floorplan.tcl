@@ -1,0 +1,95 @@
+source [file dirname [info script]]/lib.tcl
+
+read_libraries
+read_physical
+read_verilog $build/synth.v
+link_design $design
+
+# SYNTHESIS BUFFERS
+remove_buffers
+set db_block [ord::get_db_block]
+set cells 0
+set buffers 0
+set ties 0
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  if {[string match sg13g2_buf_* [$master getName]]} { incr buffers }
+  if {[string match sg13g2_tie* [$master getName]]} { incr ties }
+}
+puts [format "floorplan cells %d after buffer removal, without buffers and ties %d" $cells [expr {$cells - $buffers - $ties}]]
+
+# CORE SIZE
+# Every tie load will get a tie cell of its own, so the ties are counted by their loads.
+set cell_area 0.0
+set macro_area 0.0
+set macro_width 0.0
+set macro_height 0.0
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $width * $height}]
+    set macro_width $width
+    set macro_height $height
+  } elseif {[string match sg13g2_tie* [$master getName]]} {
+    set loads 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set loads [expr {max(1, [llength [$net getITerms]] + [llength [$net getBTerms]] - 1)}]
+      }
+    }
+    set cell_area [expr {$cell_area + $loads * $width * $height}]
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {round(sqrt($core_area * $core_aspect) / $track_pitch_x) * $track_pitch_x}]
+set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+set core_x [expr {ceil($core_margin / $track_pitch_x) * $track_pitch_x}]
+set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Each load gets its own tie cell, placed later beside it
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# OUTLINE
+set cell_area 0.0
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set corridor [expr {($core_width - 3 * $macro_width) / 2}]
+set band [expr {($core_height - 4 * $macro_height - $macro_back_gap) / 2}]
+set summary [join [list \
+  [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area] \
+  [format "core %.2f x %.2f um (%.3f:1), die %.2f x %.2f um" $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height] \
+  [format "utilization %.1f%% (target %.0f%%)" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $core_utilization}]] \
+  [format "corridors %.1f um each, bands %.1f um high" $corridor $band]] "\n"]
+puts $summary
+set file [open $build/reports/floorplan.rpt w]
+puts $file $summary
+close $file
+if {$corridor < $corridor_min_width} {
+  error [format "corridors of %.1f um are narrower than %.1f um" $corridor $corridor_min_width]
+}
+
+save_stage floorplan

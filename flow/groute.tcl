@@ -1,0 +1,26 @@
+source [file dirname [info script]]/lib.tcl
+
+load_stage cts 1
+apply_dont_use
+source $flow_dir/routing_layers.tcl
+
+global_route -congestion_report_file $build/reports/groute.markers.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary groute_before_repair
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Diodes where the global routes break the antenna ratio, before detailed routing
+repair_antennas sg13g2_antennanp/A -iterations 5 -ratio_margin 20
+detailed_placement
+check_placement
+
+estimate_parasitics -global_routing
+report_timing_summary groute
+save_stage groute

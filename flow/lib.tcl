@@ -1,0 +1,133 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set block $::env(FLOW_BLOCK)
+set build $::env(FLOW_BUILD)
+set threads $::env(FLOW_THREADS)
+source $flow_dir/$block/setup.tcl
+file mkdir $build/reports
+
+proc read_libraries {} {
+  global corners libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical {} {
+  global tech_lef cell_lef macro_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Wire RC from the technology LEF, scaled apart by corner to stand in for max and min extraction
+proc set_parasitics {} {
+  global corners
+  set scale [dict create slow 1.1 fast 0.9 typ 1.0]
+  foreach corner $corners {
+    set factor [dict get $scale $corner]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set resistance [expr {[$tech_layer getResistance] / 0.2 * 1e-3}]
+      set capacitance [expr {([$tech_layer getCapacitance] * 0.2 + 2 * [$tech_layer getEdgeCapacitance]) * 1e-3}]
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+  }
+}
+
+# Flow constraints: the functional mode with scan_en and test_mode left free.
+# A name in the SDC that matches nothing stops the flow.
+proc read_constraints {} {
+  global sdc_func
+  set ::flow_test_pins_free 1
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc_func} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  if {[regexp -line {^.*(not found|matches nothing|no .* match).*$} $text line]} {
+    error "constraints name an object that does not exist: $line"
+  }
+}
+
+# Unconstrained endpoints, missing delays and loops stop the flow.
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {[string trim $text] ne ""} {
+    error "check_setup is not clean"
+  }
+}
+
+proc load_stage {stage {tree_built 0}} {
+  global build
+  read_libraries
+  read_db $build/$stage.odb
+  set_parasitics
+  set ::clock_tree_built $tree_built
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb.tmp
+  file rename -force $build/$stage.odb.tmp $build/$stage.odb
+}
+
+proc apply_dont_use {} {
+  global dont_use
+  foreach pattern $dont_use {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+proc report_timing_summary {stage} {
+  global build corners
+  set file $build/reports/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $file
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s %s: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $stage $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  puts [join $lines "\n"]
+  set summary [open $build/reports/$stage.slack.rpt w]
+  puts $summary [join $lines "\n"]
+  close $summary
+  report_design_area
+}
+
+# The band fences guide global placement only. Legalizing around them was slow (rip-up in every fence), and
+# repair and clock buffers join no group, so the fences are taken off once the cells sit in their bands.
+proc release_regions {} {
+  set db_block [ord::get_db_block]
+  set released 0
+  foreach group [$db_block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    incr released
+  }
+  foreach region [$db_block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "release_regions: $released placement groups released"
+}

@@ -1,0 +1,102 @@
+set db_block [ord::get_db_block]
+set core [$db_block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+# MACROS BY LANE AND BANK
+set macros {}
+foreach inst [$db_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![regexp $macro_lane_pattern $name -> lane]} {
+    error "macro $name names no lane"
+  }
+  set bank ""
+  foreach {bank_name pattern} $macro_bank_patterns {
+    if {[regexp $pattern $name]} { set bank $bank_name }
+  }
+  if {$bank eq ""} {
+    error "macro $name names no bank"
+  }
+  if {[dict exists $macros $lane $bank]} {
+    error "macros [dict get $macros $lane $bank] and $name share lane $lane bank $bank"
+  }
+  dict set macros $lane $bank $name
+}
+if {[llength [dict keys $macros]] != 4} {
+  error "expected macros in four lanes, found lanes [dict keys $macros]"
+}
+
+# ROWS AND COLUMNS
+# R0 and R3 sit on the south and north core edges, R1 and R2 back to back in the middle with two equal bands between.
+set master [[$db_block findInst [dict get $macros 0 coef]] getMaster]
+set macro_width [ord::dbu_to_microns [$master getWidth]]
+set macro_height [ord::dbu_to_microns [$master getHeight]]
+set band [expr {($core_y1 - $core_y0 - 4 * $macro_height - $macro_back_gap) / 2}]
+set row_y [dict create \
+  0 $core_y0 \
+  1 [expr {$core_y0 + $macro_height + $band}] \
+  2 [expr {$core_y0 + 2 * $macro_height + $band + $macro_back_gap}] \
+  3 [expr {$core_y1 - $macro_height}]]
+set corridor [expr {($core_x1 - $core_x0 - 3 * $macro_width) / 2}]
+set column_x [dict create \
+  coef $core_x0 \
+  stat0 [expr {$core_x0 + $macro_width + $corridor}] \
+  stat1 [expr {$core_x1 - $macro_width}]]
+puts [format "macro rows at y %s, columns at x %s, corridors %.1f um, bands %.1f um" \
+  [join [lmap y [dict values $row_y] {format %.2f $y}] " "] [join [lmap x [dict values $column_x] {format %.2f $x}] " "] $corridor $band]
+
+# PLACEMENT
+# Pins lie on the south edge in R0, so a row whose pins face north is mirrored about x.
+# The mirrored bank is also flipped in y so that its count byte meets the other statistics bank.
+dict for {lane banks} $macros {
+  set facing [dict get $macro_row_pins $lane]
+  dict for {bank name} $banks {
+    set mirrored [expr {$bank eq $macro_mirrored_bank}]
+    set orient [dict get {north,0 MX north,1 R180 south,0 R0 south,1 MY} $facing,$mirrored]
+    set x [expr {round([dict get $column_x $bank] / 0.005) * 0.005}]
+    set y [expr {round([dict get $row_y $lane] / 0.005) * 0.005}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    puts [format "placed %s lane %s %s at %.3f %.3f %s" $name $lane $bank $x $y $orient]
+  }
+}
+
+# KEEP-OUTS
+# Rows are cut around every macro, then the pin edge gets a strip held at part density for the hold cells
+# that every macro input will need.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst [$db_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  if {[$inst getOrient] in {MX R180}} {
+    set strip [list $x0 [expr {$y1 + $macro_halo}] $x1 [expr {$y1 + $macro_halo + $macro_pin_strip}]]
+  } else {
+    set strip [list $x0 [expr {$y0 - $macro_halo - $macro_pin_strip}] $x1 [expr {$y0 - $macro_halo}]]
+  }
+  set blockage [odb::dbBlockage_create $db_block {*}[lmap value $strip {ord::microns_to_dbu $value}]]
+  $blockage setMaxDensity $macro_pin_strip_density
+}
+
+# CORRIDORS
+# Beside the macro rows the corridors carry the traffic between bands on Metal2 and Metal4, so the placer keeps
+# out of them. The blockages are soft, and repair buffers can still be legalized there.
+set corridor_x [list \
+  [expr {$core_x0 + $macro_width}] [expr {$core_x0 + $macro_width + $corridor}] \
+  [expr {$core_x1 - $macro_width - $corridor}] [expr {$core_x1 - $macro_width}]]
+set strips [list \
+  [list [dict get $row_y 0] [expr {[dict get $row_y 0] + $macro_height}]] \
+  [list [dict get $row_y 1] [expr {[dict get $row_y 2] + $macro_height}]] \
+  [list [dict get $row_y 3] [expr {[dict get $row_y 3] + $macro_height}]]]
+foreach {x0 x1} $corridor_x {
+  foreach strip $strips {
+    lassign $strip y0 y1
+    set blockage [odb::dbBlockage_create $db_block {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
+    $blockage setSoft
+  }
+}

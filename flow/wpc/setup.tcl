@@ -1,0 +1,110 @@
+# DESIGN
+set design wpc
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $kit_dir/sg13g2_stdcell
+set sram_dir $kit_dir/sg13g2_sram
+set macro_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [list $sram_dir/lef/$macro_cell.lef]
+set cell_gds $cell_dir/gds/sg13g2_stdcell.gds
+set macro_gds [list $sram_dir/gds/$macro_cell.gds]
+
+# The SRAM's fast view is characterized at -55 C, the cells at -40 C.
+set corners {slow fast}
+set libs(slow) [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${macro_cell}_slow_1p08V_125C.lib]
+set libs(fast) [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${macro_cell}_fast_1p32V_m55C.lib]
+set libs(typ) [list $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${macro_cell}_typ_1p20V_25C.lib]
+
+set sdc_func constraints/wpc_func.sdc
+set sdc_shift constraints/wpc_shift.sdc
+
+# CELL USE
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+set synth_dont_use [concat $dont_use {sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_dl*}]
+
+# SYNTHESIS
+set synth_kept_modules {wpc_lane wpc_context wpc_align wpc_regs wpc_reg_cdc wpc_bank_access}
+set synth_period_ps 7300
+set synth_abc_driver sg13g2_buf_4
+set synth_abc_load_ff 6.0
+
+# FLOORPLAN
+set site CoreSite
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 10.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set row_height 3.78
+
+# MACROS
+set macro_lane_pattern {lane\W*([0-3])}
+set macro_bank_patterns {coef coef stat0 {stats?_?0} stat1 {stats?_?1}}
+set macro_row_pins {0 north 1 south 2 north 3 south}
+set macro_mirrored_bank stat1
+set macro_back_gap 7.56
+set macro_halo 5.0
+set macro_pin_strip 25.0
+set macro_pin_strip_density 50
+set corridor_min_width 40.0
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical {Metal2 Metal4}
+set pins_west_band_a {rb_sample[*] rb_decision[*] rb_gate rb_valid}
+set pins_north_west_mouth {reg_rdata[*] reg_ack reg_err irq}
+set pins_north_east_mouth {reg_clk reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}
+set pins_south_west_mouth {scan_en test_mode scan_in[*]}
+set pins_south_east_mouth {scan_out[*]}
+set pins_east_above_r0 {clk rst_n}
+
+# SCAN
+set scan_chains 9
+set scan_chains_by_clock {clk 8 reg_clk 1}
+set scan_enable scan_en
+set scan_first_stage_names {*first_stage*}
+
+# GRID
+set grid_rail_width 0.44
+set grid_top_layer TopMetal1
+set grid_top_width 4.0
+set grid_top_pitch 75.6
+set grid_top_offset 20.0
+set grid_macro_width 2.0
+set grid_macro_pitch 15.0
+set grid_macro_offset 2.0
+
+# REGIONS
+set region_channel 40.0
+set region_band_a {{^g_lane\[[01]\]\.u_lane/} {^g_context\[0\]\.u_context/} {^u_align/} {^in_(sample|decision|gate|valid)(\[|\$)}}
+set region_band_b {{^g_lane\[[23]\]\.u_lane/} {^g_context\[1\]\.u_context/} {^u_(regs|cdc|bank)/}}
+
+# PLACEMENT
+set place_density 0.62
+set place_pad_sites 1
+
+# CLOCK TREE
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 120
+
+# ROUTING
+set route_layers Metal2-Metal5
+set route_clock_layers Metal3-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_corridor_adjustment 0.15
+set hold_margin 0.03
+set setup_margin 0.0
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# CHECKS
+set check_utilization_growth 0.04

@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something. Timing is the flow's own estimate
+(placement parasitics) unless the row says sign-off. Overflow is the global
+router's total. Cell area excludes the twelve macros (1,155,200 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS / TNS (ns, slow)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells / area (um2)
+     - record
+   * - 1
+     - 86c1967, DERIV_TAPS 4
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 47,892 / not placed
+     - :doc:`run01_trial_synthesis`
+   * - 2
+     - b2d1c24
+     - global route
+     - +0.416 / 0
+     - -0.652 (before the tree)
+     - 15,233
+     - 
+     - 43,845 / 690,196
+     - :doc:`run02_corridor_overflow`

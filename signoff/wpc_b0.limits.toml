@@ -1,0 +1,11 @@
+# WPC engine, B0 ECO targets from the specification, on top of the A0 limits
+
+# CLOCKS
+# A named entry after the A0 catch-all tightens it, so the hold margin is raised for both clocks in every mode.
+[[timing.clock]]
+name = ["clk", "reg_clk"]
+uncertainty_ns = [0.06, 0.22]  # hold at slow and fast, setup
+
+# CORE TRANSITION
+# max_slew_ns stays at the A0 value of 1.2 here, since an included file can't set it again.
+# The B0 constraints set 0.9 on the design, and the electrical check holds every net to it.
