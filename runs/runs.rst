@@ -35,3 +35,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 
      - 43,845 / 690,196
      - :doc:`run02_corridor_overflow`
+   * - 3
+     - ad1a9fd
+     - placement
+     - +0.301 / 0
+     - -0.652 (before the tree)
+     - 
+     - 
+     - 45,858 / 702,000
+     - :doc:`run03_band_regions`

@@ -23,15 +23,15 @@ started. Open items stand in [signoff/pending](signoff/pending).
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | throughput | 547.9 Msample/s | 547.95 Msample/s (bench, RTL) | 86c1967, `make signoff-function` |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.416 ns (placement estimate, not sign-off) | b2d1c24, run 2 |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.301 ns (placement estimate, not sign-off) | ad1a9fd, run 3 |
 | hold uncertainty | 40 ps A0 / 60 ps B0 | in the SDC; not yet timed after the tree | |
 | max transition, core | 1.2 ns A0 / 0.9 ns B0 | in the SDC; not yet measured | |
 | insertion delay | <= 3.0 ns | not yet built | |
 | skew | <= 0.7 ns | not yet built | |
 | hold buffers | < 8% of cell area | not yet built | |
 | static IR drop | <= 3% per rail | not yet measured | |
-| global-route overflow | 0 | 15,233 | b2d1c24, run 2 |
-| cells (DERIV_TAPS 3) | plan 32,000, ceiling 64,000 | 43,845 (flat synthesis, no buffers or ties) | b2d1c24, run 1 |
+| global-route overflow | 0 | 15,233 before band regions; not yet rerun | b2d1c24, run 2 |
+| cells (DERIV_TAPS 3) | plan 32,000, ceiling 64,000 | 45,858 (no buffers or ties) | ad1a9fd, run 3 |
 | bench, coverage | pass, 90% | pass, pass | 86c1967 |
 | mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 95% (19 of 20) | 86c1967, pending |
 
