@@ -42,5 +42,5 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - -0.652 (before the tree)
      - 
      - 
-     - 45,858 / 702,000
+     - 45,858 / 691,081
      - :doc:`run03_band_regions`
