@@ -174,7 +174,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= $(NUM)
 
 .PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad check-clock check-clock-bad \
-	check-hold check-hold-bad check-tm2 check-tm2-bad cases test-model signoff-function signoff-early signoff ci
+	check-hold check-hold-bad check-tm2 check-tm2-bad check-macro-resets check-macro-resets-bad check-fourstate-netlist cases test-model signoff-function signoff-early signoff ci
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -230,6 +230,15 @@ check-tm2-bad:
 		echo "check_topmetal2 passed straps 3 um apart"; exit 1; \
 	else echo "check_topmetal2 failed as expected on the database"; fi
 
+check-macro-resets: $(CHECK_DB)
+	$(OPENROAD_PYTHON) scripts/check_macro_resets.py $(CHECK_DB)
+
+# The asynchronously asserted copy as the expected source must fail.
+check-macro-resets-bad: $(CHECK_DB)
+	@if $(OPENROAD_PYTHON) scripts/check_macro_resets.py $(CHECK_DB) --source u_reset.released --avoid u_reset.released_late; then \
+		echo "check_macro_resets passed the wrong reset"; exit 1; \
+	else echo "check_macro_resets failed as expected"; fi
+
 # SIGN-OFF
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
@@ -242,6 +251,7 @@ signoff: $(BUILD)/final.gds
 	scripts/run_checks.sh "sign-off" \
 		"signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)" \
 		"$(MAKE) check-fourstate check-fourstate-netlist" \
+		"$(MAKE) check-macro-resets" \
 		"$(MAKE) check-scan" \
 		"$(MAKE) check-clock" \
 		"$(MAKE) check-hold" \
@@ -257,4 +267,5 @@ ci:
 		"$(MAKE) place" \
 		"$(MAKE) check-floorplan" \
 		"$(MAKE) check-floorplan-bad" \
+		"$(MAKE) check-macro-resets check-macro-resets-bad CHECK_STAGE=place" \
 		"$(MAKE) signoff-early"

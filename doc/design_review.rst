@@ -120,8 +120,12 @@ Cases 13 to 15 come from a second reading of the plan.
        assertion is also synchronized to ``clk``, so each write is made in
        full or not at all. The minimum ``rst_n`` length covers the extra
        stage.
-     - Bench run ``resets`` (reset in mid-traffic); the reset structure is
-       checked in the netlist by the crossing check.
+     - ``scripts/check_macro_resets.py`` traces every macro pin and
+       clock-gate enable back to its flops in the placed netlist and fails
+       unless each reset flop among them is reset by the synchronously
+       asserted copy (22 flops, run in ``make ci``); recovery and removal of
+       that reset are timed in the sign-off run. Zero-delay simulation cannot
+       show the hazard itself.
    * - 14
      - Setting the enable during a clear lets the pipeline and the clear share
        port B, and the access rule did not say which wins.
