@@ -7,11 +7,9 @@ source $flow_dir/routing_layers.tcl
 # Each repair round reroutes the changed nets, so the check runs again after it.
 set violations [check_antennas -report_file $build/reports/antenna.rpt]
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp/A -iterations 5
+  repair_antennas sg13g2_antennanp -iterations 5
   detailed_placement
-  lassign [split $route_layers -] bottom top
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $build/reports/antenna.drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/antenna.drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/antenna.rpt
 save_stage antenna

@@ -25,6 +25,11 @@ set corridors {}
 foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
   lappend corridors [list [lindex $left 1] [lindex $right 0]]
 }
+
+# The die margins beside the macro rows also carry a few crossings, so they are counted as well.
+set die [$db_block getDieArea]
+lappend corridors [list [ord::dbu_to_microns [$die xMin]] [lindex $columns 0 0]]
+lappend corridors [list [lindex $columns end 1] [ord::dbu_to_microns [$die xMax]]]
 set crossings [dict create]
 set file [open $build/congestion.guide]
 set net ""
@@ -60,7 +65,8 @@ foreach corridor $corridors {
     incr total $count
     lappend parts [format "%s %d of %d tracks (%.0f%%)" $layer $count $tracks [expr {100.0 * $count / $tracks}]]
   }
-  lappend lines [format "corridor %d, x %.1f to %.1f um: %s" $index $c0 $c1 [join $parts ", "]]
+  set label [lindex {"corridor 0" "corridor 1" "west margin" "east margin"} $index]
+  lappend lines [format "%s, x %.1f to %.1f um: %s" $label $c0 $c1 [join $parts ", "]]
   incr index
 }
 puts [join $lines "\n"]

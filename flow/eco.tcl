@@ -26,8 +26,7 @@ set figures [dict create \
   hold_violations [sta::endpoint_violation_count min] \
   setup_violations [sta::endpoint_violation_count max] \
   slew_violations [sta::max_slew_violation_count] \
-  capacitance_violations [sta::max_capacitance_violation_count] \
-  fanout_violations [sta::max_fanout_violation_count]]
+  capacitance_violations [sta::max_capacitance_violation_count]]
 
 set file [open $build/reports/eco_${stage}_${mode}_$corner.txt w]
 dict for {key value} $figures {

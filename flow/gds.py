@@ -35,5 +35,7 @@ for name in missing:
     if not name.startswith("RM_IHPSG13_2P_BITKIT"):
         print(f"no layout for cell {name}")
 
-layout.write(f"{build}/final.gds.tmp")
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+layout.write(f"{build}/final.gds.tmp", save_options)
 os.replace(f"{build}/final.gds.tmp", f"{build}/final.gds")

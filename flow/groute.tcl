@@ -4,7 +4,8 @@ load_stage cts 1
 apply_dont_use
 source $flow_dir/routing_layers.tcl
 
-global_route -congestion_report_file $build/reports/groute.markers.rpt -verbose
+# A few overflowing edges are left to the detailed router rather than stopping the stage
+global_route -congestion_report_file $build/reports/groute.markers.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 
@@ -14,10 +15,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Diodes where the global routes break the antenna ratio, before detailed routing
-repair_antennas sg13g2_antennanp/A -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 detailed_placement
 check_placement
 

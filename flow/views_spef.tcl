@@ -16,12 +16,6 @@ set file [open ${prefix}_typ.spef r]
 set text [read $file]
 close $file
 
-# Instance names of the flat layout hold slashes, so the divider becomes a bar to keep them whole.
-set header [string range $text 0 [string first "*D_NET" $text]]
-if {[regexp -line {^\*\d+ \S*[^\\\s]/} $header]} {
-  set text [string map {"*DIVIDER /" "*DIVIDER |"} $text]
-}
-
 foreach {corner scale} {typ 1 slow 1.12 fast 0.88} {
   set file [open ${prefix}_$corner.spef.tmp w]
   puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]

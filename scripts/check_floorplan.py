@@ -179,6 +179,27 @@ if check(len(corridors) == 2, f"{len(corridors)} corridors between the macro col
                 check(found == edge and span[0] <= along <= span[1],
                       f"{bterm.getName()}: on the {found} edge at {along:.1f} um, planned {edge} within {span[0]:.1f} to {span[1]:.1f}")
 
+# BANDS
+# Each lane's logic stays in its band, between the macro rows, where the placement regions put it.
+# Ties and buffers are left out: repair places them beside their loads, macro pins in the corridors included.
+bands = {"region_band_a": (row_tops[0], row_bottoms[1]), "region_band_b": (row_tops[2], row_bottoms[3])}
+for key, (low_y, high_y) in bands.items():
+    patterns = [re.compile(pattern) for pattern in setting_list(key)]
+    members = 0
+    outside = []
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        master = inst.getMaster()
+        if master.isBlock() or re.match(r"sg13g2_(tie|buf|dlygate)", master.getName()) or not any(pattern.search(name) for pattern in patterns):
+            continue
+        members += 1
+        bounds = box(inst.getBBox())
+        if bounds[1] < low_y or bounds[3] > high_y:
+            outside.append(name)
+    check(members, f"{key}: no instance matches")
+    check(not outside, f"{key}: {len(outside)} instances outside the band, such as {outside[:3]}")
+    notes.append(f"{key}: {members} instances within {low_y:.1f} to {high_y:.1f} um")
+
 # LAYERS
 signal_layers = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 low, high = setting("route_layers").split("-")

@@ -2,10 +2,13 @@ include = "signoff/wpc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "wpc"                 # the flow's build folder under build/
+
 [files]
-synth = "build/wpc/synth.v"
-odb = "build/wpc/final.odb"
-gds = "build/wpc/final.gds"
+synth = "build/$layout/synth.v"
+odb = "build/$layout/final.odb"
+gds = "build/$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

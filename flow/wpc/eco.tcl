@@ -38,7 +38,6 @@ proc legalize {masters} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  join_regions
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -47,10 +46,8 @@ proc legalize {masters} {
 }
 
 proc route_changed {} {
-  global route_layers build
-  lassign [split $route_layers -] bottom top
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $build/reports/eco_route.drc.rpt -droute_end_iter 64 -verbose 1
+  global build
+  detailed_route -output_drc $build/reports/eco_route.drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # START

@@ -100,8 +100,9 @@ set cts_buffer_distance 120
 # ROUTING
 set route_layers Metal2-Metal5
 set route_clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_corridor_adjustment 0.15
+# The corridors are the only vertical passage between the bands, so Metal2 keeps most of its tracks
+# everywhere. A region adjustment can only lower capacity, and in the corridors it underflowed (GRT-0114).
+set route_adjustments {Metal2 0.35 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.03
 set setup_margin 0.0
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
