@@ -45,7 +45,7 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 45,858 / 691,081
      - :doc:`run03_band_regions`
    * - 4
-     - 7efea21 and the flow changes after it
+     - 10f02c7
      - global route
      - +0.019 / 0
      - +0.030 (fast)
