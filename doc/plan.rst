@@ -347,3 +347,44 @@ lane, so we build at 3, the value nearest the planned 32,000 cells. The counts
 for each value are recorded in ``runs/``. The design stays above the plan
 because the forwarding storage and the multipliers are larger than the plan
 assumed; nothing was added or removed to move the count.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 86c1967. After it, an RTL change needs a reason
+from a report, a review or a failing test. The outline follows from the frozen
+cell area (691,081 um2 after synthesis) and the twelve macros
+(1,155,200 um2) at 52% utilization and 1.5:1, and is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 2307.84
+     - 1538.46
+     - 3,550,519
+   * - die
+     - 2328.00
+     - 1561.14
+     - 3,634,334
+
+The corridors come out at 99.7 um each and the bands at 491.5 um. The design
+is flat, so no timing across levels is needed beyond the block's own sign-off.
+
+Room for B0
+-----------
+
+B0 adds hold cells for 60 ps of hold uncertainty and repairs core transitions
+to 0.9 ns on the routed A0 database, with the clock tree and macros frozen. A0
+leaves the room for it. The bands are about 35% full of cells
+(``reports/regions.rpt``), so delay cells fit beside the macro pins and the
+flops they protect, and the hold cells of A0 take 2.0% of the cell area
+against the 8% budget. The 3% limit on added cells allows about 1,800 cells.
+A0's worst hold slack at fast is +34 ps at 40 ps of uncertainty in the flow's
+estimate (run 4), so the 20 ps that B0 adds still leaves the worst path
+positive before extraction, and the added-cell budget covers the paths that
+extraction moves.

@@ -24,17 +24,23 @@ proc read_physical {} {
   }
 }
 
-# Wire RC from the technology LEF, scaled apart by corner to stand in for max and min extraction
+# Wire RC from the kit platform's correlation with extraction. Sign-off extracts with the kit's
+# nominal rules and takes 1.12 and 0.88 of their capacitance for max and min RC, so the corners
+# here are scaled the same way. The earlier estimate from the technology LEF read a fifth to a
+# tenth of the extracted load on long nets and left macro address pins at 10 ns of slew.
 proc set_parasitics {} {
   global corners
-  set scale [dict create slow 1.1 fast 0.9 typ 1.0]
+  set scale [dict create slow 1.12 fast 0.88 typ 1.0]
+  set source [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set table [read $source]
+  close $source
   foreach corner $corners {
     set factor [dict get $scale $corner]
-    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      set resistance [expr {[$tech_layer getResistance] / 0.2 * 1e-3}]
-      set capacitance [expr {([$tech_layer getCapacitance] * 0.2 + 2 * [$tech_layer getEdgeCapacitance]) * 1e-3}]
-      set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+    foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $table] {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {line via resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $table] {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
     }
     set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
     set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}

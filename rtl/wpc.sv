@@ -45,7 +45,6 @@ module wpc #(
   logic [9:2]               run_stage;  // run flag of the beat in each cycle
   logic                     run_busy;
   logic                     run_end;
-  logic                     run_next;
   logic [5:0]               measure_start;
   logic [3:0][7:0]          aligned;
   logic [3:0]               ctx_measured;
@@ -202,16 +201,15 @@ module wpc #(
   assign measured_count = 3'(ctx_measured[0]) + 3'(ctx_measured[1]) + 3'(ctx_measured[2]) + 3'(ctx_measured[3]);
 
   // LANE CLOCK ENABLES
-  // A lane clock runs from the cycle in which a run beat sits in the input register until one
-  // cycle after its coefficient write. The beat on the ports is counted one cycle early, and a
-  // register write that may set ENABLE counts as enabled.
-  assign run_next = rb_valid && rb_gate && (enable || access_start) || run_busy;
+  // A lane clock runs from the cycle after a run beat sits in the input register, when the lane
+  // first loads it, until one cycle after its coefficient write. The enable is taken from the
+  // input register rather than the ports, so the enable flops need no port timing.
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       gate_en <= '0;
     end else begin
-      gate_en <= {4{run_next}} | gate_request;
+      gate_en <= {4{run_busy}} | gate_request;
     end
   end
 

@@ -4,19 +4,8 @@ foreach corner $corners {
   set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
 }
 
-# TRUNK RULE
-# The trunk from the east pin to the corridors gets double width and spacing.
-create_ndr -name clock_trunk -spacing {Metal3 0.42 Metal4 0.42 Metal5 0.42} -width {Metal3 0.4 Metal4 0.4 Metal5 0.4}
-
 # TREE
 # The kit's fanout limit of 8 holds on the clock too, so leaf clusters stay at 8 sinks.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
-
-foreach clock {clk reg_clk} {
-  set net [[ord::get_db_block] findNet $clock]
-  if {$net ne "NULL"} {
-    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-  }
-}

@@ -92,7 +92,8 @@ set place_pad_sites 1
 
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# Leaves of sg13g2_buf_2 gave clock pins 179 ps of slew at typical, over the 150 ps that sign-off allows.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 120
