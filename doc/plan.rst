@@ -351,8 +351,19 @@ assumed; nothing was added or removed to move the count.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 86c1967. After it, an RTL change needs a reason
-from a report, a review or a failing test. The outline follows from the frozen
+The RTL was frozen at commit 86c1967. After it, an RTL change needs a reason
+from a report, a review or a failing test. Changes since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 6e1e0ee
+     - lane gate enables taken from the input register, not the ports
+     - sign-off run 5: the enable flops were on port paths, clocked 0.70 ns
+       from the ports' mean arrival (limit 0.5 ns) The outline follows from the frozen
 cell area (691,081 um2 after synthesis) and the twelve macros
 (1,155,200 um2) at 52% utilization and 1.5:1, and is fixed with it:
 
