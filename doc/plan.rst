@@ -363,7 +363,12 @@ from a report, a review or a failing test. Changes since:
    * - 6e1e0ee
      - lane gate enables taken from the input register, not the ports
      - sign-off run 5: the enable flops were on port paths, clocked 0.70 ns
-       from the ports' mean arrival (limit 0.5 ns) The outline follows from the frozen
+       from the ports' mean arrival (limit 0.5 ns)
+   * - this commit's successor
+     - each lane keeps a copy of the derivative response, erasure gain and
+       step shifts, one cycle behind the registers
+     - run 6: the configuration wire from band B took 4.4 ns of the worst
+       setup path into a band A product The outline follows from the frozen
 cell area (691,081 um2 after synthesis) and the twelve macros
 (1,155,200 um2) at 52% utilization and 1.5:1, and is fixed with it:
 

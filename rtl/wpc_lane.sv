@@ -54,6 +54,10 @@ module wpc_lane #(
   localparam int LAST = LANE + DERIV_TAPS - 1;  // lane position of the window's last error
 
   logic               gated_clk;
+  logic signed [7:0]  shift_copy [DERIV_TAPS];
+  logic signed [7:0]  erase_copy;
+  logic [3:0]         step_s_copy;
+  logic [3:0]         step_m_copy;
   logic [7:0]         pattern_rd;
   logic [7:0]         pattern_mul;
   logic [7:0]         pattern_est;
@@ -248,6 +252,17 @@ module wpc_lane #(
   assign bcast_b = trans_mul;
   assign err_measured = measured_err;
 
+  // CONFIGURATION COPY
+  // Firmware changes the configuration only while the engine is disabled and idle, so a copy one
+  // cycle behind the registers is exact. It keeps the wire from the register logic in band B out
+  // of the product and correlation paths.
+  always_ff @(posedge clk) begin
+    shift_copy <= cfg_q;
+    erase_copy <= cfg_r;
+    step_s_copy <= cfg_step_s;
+    step_m_copy <= cfg_step_m;
+  end
+
   // DATAPATH
   wpc_estimate #(
     .LANE       (LANE),
@@ -256,8 +271,8 @@ module wpc_lane #(
     .clk        (gated_clk),
     .ctx_sample (ctx_sample),
     .ctx_linear (ctx_linear),
-    .cfg_q      (cfg_q),
-    .cfg_r      (cfg_r),
+    .cfg_q      (shift_copy),
+    .cfg_r      (erase_copy),
     .peer_s     (peer_s),
     .peer_b     (peer_b),
     .own_m      (coef_value[31:16]),
@@ -282,10 +297,10 @@ module wpc_lane #(
     .measured_cor  (measured_cor),
     .last_measured (last_measured),
     .window_err    (window_err),
-    .cfg_q         (cfg_q),
-    .cfg_r         (cfg_r),
-    .cfg_step_s    (cfg_step_s),
-    .cfg_step_m    (cfg_step_m),
+    .cfg_q         (shift_copy),
+    .cfg_r         (erase_copy),
+    .cfg_step_s    (step_s_copy),
+    .cfg_step_m    (step_m_copy),
     .read_data     (coef_read),
     .bank_value    (coef_value),
     .host_write    (host_coef_write),

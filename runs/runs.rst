@@ -53,3 +53,21 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 
      - 61,277 placed / 839,635
      - :doc:`run04_clock_and_global_route`
+   * - 5
+     - 10f02c7
+     - sign-off of the routed database
+     - -14.338 / -6424 (sign-off)
+     - -0.283 (slow), -0.249 (fast)
+     - 0
+     - 0 (router); KLayout see record
+     - 61,277 / 840,450
+     - :doc:`run05_first_signoff`
+   * - 6
+     - 6e1e0ee
+     - clock tree (running)
+     - -2.328 / -1229 (flow, corrected RC)
+     - -0.181 (slow), -0.146 (fast)
+     - 
+     - 
+     - 
+     - :doc:`run06_corrected_rc`
