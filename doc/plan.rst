@@ -364,7 +364,7 @@ from a report, a review or a failing test. Changes since:
      - lane gate enables taken from the input register, not the ports
      - sign-off run 5: the enable flops were on port paths, clocked 0.70 ns
        from the ports' mean arrival (limit 0.5 ns)
-   * - this commit's successor
+   * - a317f6b
      - each lane keeps a copy of the derivative response, erasure gain and
        step shifts, one cycle behind the registers
      - run 6: the configuration wire from band B took 4.4 ns of the worst
