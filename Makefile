@@ -255,7 +255,10 @@ signoff: $(BUILD)/final.gds
 		"$(MAKE) check-scan" \
 		"$(MAKE) check-clock" \
 		"$(MAKE) check-hold" \
-		"$(MAKE) check-tm2"
+		"$(MAKE) check-tm2" \
+		"$(MAKE) views-a0" \
+		"$(MAKE) signoff-b0" \
+		"$(MAKE) views-b0"
 
 # Landing checks: bench and mutants, the flow through global placement, floorplan and early sign-off.
 ci:
@@ -269,3 +272,108 @@ ci:
 		"$(MAKE) check-floorplan-bad" \
 		"$(MAKE) check-macro-resets check-macro-resets-bad CHECK_STAGE=place" \
 		"$(MAKE) signoff-early"
+
+# B0 ECO
+# B0 is a script on the routed A0 database. Its start is a copy of that database, kept beside the result,
+# so that [frozen] compares with what the ECO actually read.
+B0 := build/b0
+B0_SDC := constraints/b0/wpc_func.sdc constraints/b0/wpc_shift.sdc
+ECO_STAGES := start final
+ECO_MODES := func shift
+ECO_CORNERS := slow fast
+ECO_FIGURES := $(foreach stage,$(ECO_STAGES),$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(B0)/reports/eco_$(stage)_$(mode)_$(corner).txt)))
+
+# $(1) build folder for the log, $(2) command, $(3) log name
+define run_in
+	@mkdir -p $(1)/logs
+	@start=$$(date +%s); \
+	{ $(2); } 2>&1 | tee $(1)/logs/$(3).log; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(1)/logs/runtimes.txt
+endef
+
+.PHONY: b0 eco-report eco-report-bad signoff-b0 views views-a0 views-b0
+
+b0: $(B0)/final.gds eco-report
+
+$(B0)/start.hash: $(BUILD)/final.odb flow/views_spef.tcl $(FLOW_LIB) FORCE
+	$(call stamp,ROUTING)
+$(B0)/start.odb $(B0)/parasitics/start_slow.spef $(B0)/parasitics/start_typ.spef $(B0)/parasitics/start_fast.spef &: $(B0)/start.hash
+	cp $(BUILD)/final.odb $(B0)/start.odb
+	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/start.odb FLOW_SPEF=$(B0)/parasitics/start $(OPENROAD) flow/views_spef.tcl,start_spef)
+
+$(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl flow/views_lib.tcl $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
+	$(call stamp,ROUTING)
+$(B0)/final.odb: $(B0)/eco.hash
+	$(call run_in,$(B0),FLOW_BUILD=$(B0) $(OPENROAD) flow/wpc/eco.tcl,eco)
+
+$(B0)/parasitics/final_slow.spef $(B0)/parasitics/final_typ.spef $(B0)/parasitics/final_fast.spef &: $(B0)/final.odb flow/views_spef.tcl
+	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/final.odb FLOW_SPEF=$(B0)/parasitics/final $(OPENROAD) flow/views_spef.tcl,final_spef)
+
+# $(1) stage, $(2) mode, $(3) corner
+define eco_figures
+$(B0)/reports/eco_$(1)_$(2)_$(3).txt: $(B0)/$(1).odb $(B0)/parasitics/$(1)_$(3).spef flow/eco.tcl $(B0_SDC) $(SDC)
+	$$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_STAGE=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_SDC=constraints/b0/wpc_$(2).sdc $$(OPENROAD) flow/eco.tcl,eco_$(1)_$(2)_$(3))
+endef
+$(foreach stage,$(ECO_STAGES),$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_figures,$(stage),$(mode),$(corner))))))
+
+$(B0)/final.gds: $(B0)/final.odb flow/def.tcl flow/gds.py
+	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_STAGE=final $(OPENROAD) flow/def.tcl && FLOW_BUILD=$(B0) $(KLAYOUT) -zz -r flow/gds.py,gds)
+
+eco-report: $(B0)/final.odb $(ECO_FIGURES)
+	$(OPENROAD_PYTHON) scripts/eco_report.py --start $(B0)/start.odb --final $(B0)/final.odb \
+		--figures $(B0)/reports --report $(B0)/reports/eco.rpt
+
+eco-report-bad: $(B0)/final.odb $(ECO_FIGURES)
+	@mkdir -p $(CHECKS)
+	@if $(OPENROAD_PYTHON) scripts/eco_report.py --start $(B0)/start.odb --final $(B0)/final.odb \
+		--figures $(B0)/reports --added-pct 0 --moved-pct 0 --report $(CHECKS)/eco_bad.rpt; then \
+		echo "eco_report passed an ECO with no cells allowed"; exit 1; \
+	else echo "eco_report failed as expected"; fi
+
+# B0 SIGN-OFF
+# The own checks read the B0 database directly: with BUILD=build/b0, make would take it for an A0 stage.
+signoff-b0: $(B0)/final.gds
+	scripts/run_checks.sh "B0 sign-off" \
+		"signoff run signoff/wpc_b0.toml -j $(SIGNOFF_JOBS)" \
+		"$(MAKE) eco-report" \
+		"$(MAKE) eco-report-bad" \
+		"$(OPENROAD_PYTHON) scripts/check_hold_cells.py --db $(B0)/final.odb" \
+		"$(PYTHON) scripts/check_clock.py --db $(B0)/final.odb --mode func=constraints/b0/wpc_func.sdc --mode shift=constraints/b0/wpc_shift.sdc --work $(CHECKS)/clock_b0" \
+		"$(PYTHON) scripts/check_scan.py --db $(B0)/final.odb --report $(BUILD)/reports/scan_chains.rpt --work $(CHECKS)/scan_b0" \
+		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(B0)/final.odb --gds $(B0)/final.gds"
+
+# HAND-OFF VIEWS
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+
+# $(1) revision, $(2) its build folder, $(3) its constraints folder
+define views_of
+$(VIEWS)/$(1)/wpc.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/interface.rst: doc/interface.rst
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/wpc.lef $(VIEWS)/$(1)/wpc.v &: $(2)/final.odb flow/views_abstract.tcl
+	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_VIEWS=$(VIEWS)/$(1) $$(OPENROAD) flow/views_abstract.tcl,abstract)
+
+$(VIEWS)/$(1)/wpc_slow.spef $(VIEWS)/$(1)/wpc_typ.spef $(VIEWS)/$(1)/wpc_fast.spef &: $(2)/final.odb flow/views_spef.tcl
+	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc $$(OPENROAD) flow/views_spef.tcl,spef)
+
+$(VIEWS)/$(1)/wpc_%.lib: $(VIEWS)/$(1)/wpc_%.spef $(2)/final.odb flow/views.tcl flow/views_lib.tcl $(3)/wpc_func.sdc $(SDC)
+	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc FLOW_CORNER=$$* FLOW_SDC=$(3)/wpc_func.sdc FLOW_VIEWS=$(VIEWS)/$(1) $$(OPENROAD) flow/views.tcl,liberty_$$*)
+
+$(VIEWS)/$(1)/wpc_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/wpc_$(corner).spef) $(2)/final.odb flow/views_sdc.tcl $(3)/wpc_%.sdc $(SDC)
+	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc FLOW_MODE=$$* FLOW_SDC=$(3)/wpc_$$*.sdc FLOW_VIEWS=$(VIEWS)/$(1) $$(OPENROAD) flow/views_sdc.tcl,sdc_$$*)
+
+views-$(1): $(VIEWS)/$(1)/wpc.gds $(VIEWS)/$(1)/wpc.lef $(VIEWS)/$(1)/wpc.v $(VIEWS)/$(1)/interface.rst \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/wpc_$(corner).lib $(VIEWS)/$(1)/wpc_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/wpc_$(mode).sdc)
+endef
+$(eval $(call views_of,a0,$(BUILD),constraints))
+$(eval $(call views_of,b0,$(B0),constraints/b0))
+
+views: views-a0 views-b0

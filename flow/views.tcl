@@ -24,5 +24,5 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-report_checks -path_delay min_max -format end -group_path_count 3 > $out/wpc_$corner.model.rpt
+report_checks -path_delay min_max -format end -group_path_count 3 > $build/reports/wpc_$corner.model.rpt
 write_timing_model -library_name wpc_$corner -cell_name $design $out/wpc_$corner.lib

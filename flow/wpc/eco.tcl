@@ -88,7 +88,6 @@ foreach net [$db_block getNets] {
 puts "eco: [llength $frozen_nets] clock nets and [llength $frozen_cells] clock cells held"
 
 # REPAIR
-global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 foreach net $frozen_nets {
@@ -132,7 +131,10 @@ foreach name [dict keys $changed] {
 puts "eco: [dict size $changed] nets changed, $destroyed of them had wires"
 
 # ROUTING
-global_route -end_incremental
+# A fresh session holds no global routes, so an incremental pass sends every dirty net through the congestion
+# loop. The whole block is routed globally instead, which takes about a minute, and only nets without wires
+# are routed again in detail.
+global_route -congestion_report_file $build/reports/eco_groute.rpt
 route_changed
 
 # ANTENNAS
