@@ -138,7 +138,8 @@ Cases 13 to 15 come from a second reading of the plan.
        narrows, the corridors shrink to about 85 um and 292 wires (with
        configuration to band A) need more than their 240 tracks.
      - serious
-     - Still open: DERIV_TAPS stays at 4 and the corridors are sized from the
-       synthesized area; the congestion map of the corridors is read at every
-       floorplan change.
-     - Global-route congestion report of the corridors (runs/).
+     - No change needed as built. At T = 3 the synthesized cell area came out
+       above the plan (691,081 um2), so the corridors are 99.7 um. With each
+       lane kept in its band, 442 nets cross the R1/R2 strip and route with
+       no overflow (corridor Metal4 146 and 138 of 207 tracks).
+     - Global-route congestion report of the corridors, runs 2 and 4.

@@ -43,6 +43,26 @@ Failed:
   mean, against 0.5 ns; 40 clock pins showed 179 ps of slew at typical,
   against 150 ps, behind ``sg13g2_buf_2`` leaves.
 
+* drc: the main rules found nothing; the extra rules found two places under
+  the minimum Metal3 area (``M3.d``), at (1628.5, 1406.9) and
+  (2193.9, 414.0). One of the six parts of the extra rules was still running
+  after 50 minutes when the work was landed, and the router's own check
+  (routing) had not been reached, so neither is counted here.
+
+The project's own checks on the same database (``make check-scan check-hold
+check-tm2 check-macro-resets check-clock check-fourstate-netlist
+CHECK_STAGE=final``)::
+
+   check_scan PASS: 9 chains, 5244 flops, on build/wpc/final.odb
+   check_hold_cells PASS: 2.02% under 8% on build/wpc/final.odb
+   check_topmetal2 PASS: no TopMetal2 shape
+   check_macro_resets: PASS, 22 reset flops behind 1805 macro and gate pins, all reset by u_reset.released_late
+   check_clock PASS: insertion under 3 ns, skew under 0.7 ns on build/wpc/final.odb, parasitics estimated from placement
+   check_fourstate PASS: build/wpc/synth.v
+
+The database was built stage by stage while the flow changed, not from a
+clean checkout, and the clock figures rest on the flow's placement estimate.
+
 Fixes that followed (commit 6e1e0ee): the flow takes its wire RC from the kit
 platform's extraction correlation, with 1.12 and 0.88 of the capacitance at
 slow and fast as sign-off uses; the trunk rule is off the port nets; the tree
