@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The WPC engine (``wpc``) is delivered as a hardened block in two revisions. A0
-is closed to the base limits of the specification. B0 is the same netlist
+is built to the base limits of the specification. B0 is the same netlist
 after an ECO on the routed A0 database, with 60 ps of hold margin and a core
 transition limit of 0.9 ns (see :doc:`eco`). Both have the same outline, pins,
 supply pins, clock tree and macros, so the SoC can take either in the same
