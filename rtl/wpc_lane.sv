@@ -257,7 +257,9 @@ module wpc_lane #(
   // cycle behind the registers is exact. It keeps the wire from the register logic in band B out
   // of the product and correlation paths.
   always_ff @(posedge clk) begin
-    shift_copy <= cfg_q;
+    for (int tap = 0; tap < DERIV_TAPS; tap++) begin
+      shift_copy[tap] <= cfg_q[tap];
+    end
     erase_copy <= cfg_r;
     step_s_copy <= cfg_step_s;
     step_m_copy <= cfg_step_m;
