@@ -19,4 +19,4 @@ is enabled, so a lane-local copy of it removes the corridor from that path;
 the product itself needs its operands and partial products kept close
 together in the band. Neither is done yet.
 
-This run had not reached global routing when the session's work was landed.
+The run was stopped after the clock tree to place run 7.

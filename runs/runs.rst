@@ -64,10 +64,19 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - :doc:`run05_first_signoff`
    * - 6
      - 6e1e0ee
-     - clock tree (running)
-     - -2.328 / -1229 (flow, corrected RC)
+     - clock tree (stopped after it)
+     - -6.232 / -3190 placed, -2.328 / -1229 after the tree (flow, corrected RC)
      - -0.181 (slow), -0.146 (fast)
      - 
      - 
      - 
      - :doc:`run06_corrected_rc`
+   * - 7
+     - a317f6b
+     - placement
+     - -5.584 / -2623 (flow, corrected RC)
+     - -0.509 (before the tree)
+     - 
+     - 
+     - 
+     - :doc:`run07_configuration_copy`
