@@ -8,7 +8,7 @@ signed off whole: ``signoff run signoff/wpc.toml -D layout=a0snap -j 10
 
 Passed: lock, design, size, structure, bench, coverage, equiv, rtl, crossings,
 gatesim, placement, macros, grid, antenna, corners, constrained, exceptions,
-sdc, power and ir. Static drop from the workload's power::
+sdc, power, ir and goals. Mutants stayed open at 25 of 30. Static drop from the workload's power::
 
    VDD   Percentage drop  : 0.18 %
    VSS   Percentage drop  : 0.11 %
@@ -43,11 +43,22 @@ Failed:
   mean, against 0.5 ns; 40 clock pins showed 179 ps of slew at typical,
   against 150 ps, behind ``sg13g2_buf_2`` leaves.
 
-* drc: the main rules found nothing; the extra rules found two places under
-  the minimum Metal3 area (``M3.d``), at (1628.5, 1406.9) and
-  (2193.9, 414.0). One of the six parts of the extra rules was still running
-  after 50 minutes when the work was landed, and the router's own check
-  (routing) had not been reached, so neither is counted here.
+* routing and drc: the same two nets. ::
+
+     fail opens: 2 of 61208 signal nets open: clk (clkbuf_0_clk/A on Metal1 at 728.930 784.145 um
+     does not reach port clk), reg_clk (clkbuf_0_reg_clk/A on Metal1 at 1628.930 1290.665 um does not
+     reach port reg_clk)
+     fail rules/Min_Area/Metal3: 2 ... clk at 2194.080 414.120 um, reg_clk at 1628.640 1407.000 um
+     fail rule/M3.d: 2 of 'Min. Metal3 area (um2) = 0.144' at (1628.64, 1407.00) in wpc, (2194.08, 414.12) in wpc
+
+  The KLayout deck, main and extra rules, found nothing else (70 minutes).
+
+The verdict line::
+
+   SIGNOFF FAIL wpc (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, slack, clocks, electrical; open: mutants
+
+The run recorded its figures in ``runs/signoff.csv`` (``--record``), among
+them ``power_mw=19.958`` on the workload and ``setup_slack_ns=-14.338``.
 
 The project's own checks on the same database (``make check-scan check-hold
 check-tm2 check-macro-resets check-clock check-fourstate-netlist

@@ -18,8 +18,9 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Not signed off.** A0 has been routed and signed off once (run 5), which
-failed on timing, slew, capacitance and two open clock port nets; the fixes
+**Not signed off.** A0 has been routed and signed off once (run 5): 21
+checks passed, and it failed on timing, slew, capacitance and two open clock
+port nets; the fixes
 are in and the next A0 build has not reached routing yet. B0 has not been
 built on a signed-off A0. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
@@ -27,7 +28,7 @@ built on a signed-off A0. Every open item stands in
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | throughput | 547.9 Msample/s | 547.95 Msample/s (bench, RTL and netlists) | 10f02c7, run 5 |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | -14.338 ns (sign-off); -2.328 ns after the tree in the flow with corrected RC | 10f02c7, run 5; 6e1e0ee, run 6 |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | -14.338 ns (sign-off); with corrected flow RC -2.328 ns after the tree (run 6), -5.584 ns placed with the configuration copy (run 7) | 10f02c7, run 5; 6e1e0ee, run 6; a317f6b, run 7 |
 | hold, 40 ps uncertainty, slow and fast | >= 0 | -0.283 ns slow, -0.249 ns fast (sign-off, scan paths) | 10f02c7, run 5 |
 | max transition, core | 1.2 ns | 4,610 pins over at slow, worst 9.914 ns (macro address) | 10f02c7, run 5 |
 | insertion delay | <= 3.0 ns | 2.138 ns slow (own check, estimated RC) | 10f02c7, run 4 |
@@ -36,7 +37,8 @@ built on a signed-off A0. Every open item stands in
 | static IR drop | <= 3% per rail | 0.18% VDD, 0.11% VSS (sign-off) | 10f02c7, run 5 |
 | global-route overflow | 0 | 0 | 10f02c7, run 4 |
 | detailed-route violations | 0 | 0 | 10f02c7, run 4 |
-| LVS | clean | 2 opens (clk, reg_clk) | 10f02c7, run 5 |
+| LVS, routing, DRC | clean | 2 opens and 2 Metal3 minimum-area markers, all on clk and reg_clk | 10f02c7, run 5 |
+| power on the workload | | 19.96 mW (sign-off) | 10f02c7, run 5 |
 | cells (DERIV_TAPS 3) | plan 32,000, ceiling 64,000 | 45,858 (no buffers or ties) | ad1a9fd, run 3 |
 | bench, coverage, gate-level simulation, equivalence | pass | pass | 10f02c7, run 5 |
 | mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 95% (19 of 20) | 6e1e0ee, pending |
