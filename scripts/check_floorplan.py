@@ -182,9 +182,11 @@ if check(len(corridors) == 2, f"{len(corridors)} corridors between the macro col
 # BANDS
 # Each lane's logic stays in its band, between the macro rows, where the placement regions put it.
 # Ties and buffers are left out: repair places them beside their loads, macro pins in the corridors included.
+# Only the lanes and their contexts are held: the shared register and bank-access units start in band B,
+# but the bank access returns read data through a register in each band.
 bands = {"region_band_a": (row_tops[0], row_bottoms[1]), "region_band_b": (row_tops[2], row_bottoms[3])}
 for key, (low_y, high_y) in bands.items():
-    patterns = [re.compile(pattern) for pattern in setting_list(key)]
+    patterns = [re.compile(pattern) for pattern in setting_list(key) if "g_lane" in pattern or "g_context" in pattern]
     members = 0
     outside = []
     for inst in block.getInsts():
