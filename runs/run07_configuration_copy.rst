@@ -14,4 +14,9 @@ same-pattern compare, the select and the saturating adds to the statistics
 through chains of ``sg13g2_buf_1`` fanout buffers, so the loop's cells sit far
 apart in the band. Clustering each lane's forwarding and accumulate logic
 beside its statistics macros, and stronger fanout buffers in repair, are the
-next steps. Not run: clock tree and routing on this placement.
+next steps. After the clock tree and its repair::
+
+   cts slow: setup WNS -1.736 TNS -830.85, hold WNS 0.063 TNS 0.00 ns
+   cts fast: setup WNS 2.372 TNS 0.00, hold WNS -0.032 TNS -0.09 ns
+
+The run was stopped there. Not run: global and detailed routing.

@@ -73,9 +73,9 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - :doc:`run06_corrected_rc`
    * - 7
      - a317f6b
-     - placement
-     - -5.584 / -2623 (flow, corrected RC)
-     - -0.509 (before the tree)
+     - clock tree
+     - -5.584 / -2623 placed, -1.736 / -831 after the tree (flow, corrected RC)
+     - -0.032 (fast, after the tree)
      - 
      - 
      - 

@@ -28,7 +28,7 @@ built on a signed-off A0. Every open item stands in
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | throughput | 547.9 Msample/s | 547.95 Msample/s (bench, RTL and netlists) | 10f02c7, run 5 |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | -14.338 ns (sign-off); with corrected flow RC -2.328 ns after the tree (run 6), -5.584 ns placed with the configuration copy (run 7) | 10f02c7, run 5; 6e1e0ee, run 6; a317f6b, run 7 |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | -14.338 ns (sign-off); with corrected flow RC -2.328 ns after the tree (run 6), -1.736 ns after the tree with the configuration copy (run 7) | 10f02c7, run 5; 6e1e0ee, run 6; a317f6b, run 7 |
 | hold, 40 ps uncertainty, slow and fast | >= 0 | -0.283 ns slow, -0.249 ns fast (sign-off, scan paths) | 10f02c7, run 5 |
 | max transition, core | 1.2 ns | 4,610 pins over at slow, worst 9.914 ns (macro address) | 10f02c7, run 5 |
 | insertion delay | <= 3.0 ns | 2.138 ns slow (own check, estimated RC) | 10f02c7, run 4 |
