@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was worked through by reviewers who had only the requirements and the
-plan, each looking for faults they could show with a concrete case. The table
-keeps what they found, what we changed, and the test or run that covers it.
-Cases 13 to 15 come from a second reading of the plan.
+The plan was reviewed against the requirements before design work, and only
+faults shown by a concrete failing case were kept. The table gives each case,
+what we changed, and the test or run that covers it. Cases 13 to 15 come from
+a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
