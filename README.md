@@ -58,7 +58,7 @@ only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, the flow through placement, floorplan and macro-reset checks, early sign-off |
+| `make ci` | the landing checks (17 minutes on 15 cores at b2a474f): model tests, bench, coverage and mutants, four-state check, the flow through placement, floorplan and macro-reset checks, early sign-off |
 | `make place`, `make route`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb` |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/wpc.toml` and the project's own checks |
 | `make cases` | regenerates the bench cases from the reference model |
