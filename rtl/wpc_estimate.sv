@@ -22,12 +22,14 @@ module wpc_estimate #(
   logic signed [11:0]              residual_est;
   logic signed [PRODUCT_WIDTH-1:0] term [DERIV_TAPS];
   logic [1:0]                      term_b [DERIV_TAPS];
+  logic signed [PRODUCT_WIDTH-1:0] erasure_mul;
   logic signed [PRODUCT_WIDTH-1:0] erasure_est;
   logic [1:0]                      erasure_b_est;
   logic signed [SUM_WIDTH-1:0]     sum;
   logic signed [SUM_WIDTH-16:0]    error_wide;
 
-  // Each term enters the sum as -b*product, in ones' complement with its carry added separately.
+  // Each term enters the sum as -b*product, in ones' complement with its carry added separately;
+  // the complement is registered in MUL and the carry added in EST.
   // With y - linear placed above 15 fraction bits and 2^14 - 1 below them, the upper bits of the
   // sum are then y - round(yhat) exactly.
   function automatic logic signed [PRODUCT_WIDTH-1:0] negated(input logic [1:0] b, input logic signed [PRODUCT_WIDTH-1:0] product);
@@ -60,11 +62,16 @@ module wpc_estimate #(
   for (genvar j = 0; j < DERIV_TAPS; j++) begin : g_tap
     localparam int SOURCE = (LANE - j + 4) % 4;
 
+    logic signed [PRODUCT_WIDTH-1:0] product_mul;
     logic signed [PRODUCT_WIDTH-1:0] product_est;
     logic [1:0]                      b_est;
 
+    // The sign select by b is taken here, ahead of the register, so that the EST sum starts from
+    // registered operands rather than from a select fanned out over every product bit.
+    assign product_mul = peer_s[SOURCE] * cfg_q[j];
+
     always_ff @(posedge clk) begin
-      product_est <= peer_s[SOURCE] * cfg_q[j];
+      product_est <= negated(peer_b[SOURCE], product_mul);
       b_est <= peer_b[SOURCE];
     end
 
@@ -85,18 +92,20 @@ module wpc_estimate #(
     end
   end
 
+  assign erasure_mul = own_m * cfg_r;
+
   always_ff @(posedge clk) begin
-    erasure_est <= own_m * cfg_r;
+    erasure_est <= negated(peer_b[LANE], erasure_mul);
     erasure_b_est <= peer_b[LANE];
   end
 
   // EST
   always_comb begin
     sum = SUM_WIDTH'($signed({residual_est, 15'h3fff}));
-    sum = sum + SUM_WIDTH'(negated(erasure_b_est, erasure_est));
+    sum = sum + SUM_WIDTH'(erasure_est);
     sum = sum + SUM_WIDTH'(erasure_b_est == 2'b01);
     for (int j = 0; j < DERIV_TAPS; j++) begin
-      sum = sum + SUM_WIDTH'(negated(term_b[j], term[j]));
+      sum = sum + SUM_WIDTH'(term[j]);
       sum = sum + SUM_WIDTH'(term_b[j] == 2'b01);
     end
   end

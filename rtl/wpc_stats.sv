@@ -30,6 +30,7 @@ module wpc_stats (
   logic [63:0]        base_err;
   logic [63:0]        base_cor;
   logic [63:0]        entry;
+  logic               newest_match;
   logic [14:0]        square_cor;
   logic [15:0]        count;
   logic signed [23:0] error_sum;
@@ -68,7 +69,14 @@ module wpc_stats (
     base_cor <= write_en[0] && write_addr == pattern_err ? write_entry : base_err;
   end
 
-  assign entry = write_en[0] && write_addr == pattern_cor ? write_entry : base_cor;
+  // The write register's address and the COR pattern load at every edge, so their compare is taken
+  // one cycle early from the values that they are about to load, and the accumulate loop starts
+  // from a register.
+  always_ff @(posedge clk) begin
+    newest_match <= (measured_cor ? pattern_cor : host_addr) == pattern_err;
+  end
+
+  assign entry = write_en[0] && newest_match ? write_entry : base_cor;
 
   // ERR
   always_ff @(posedge clk) begin

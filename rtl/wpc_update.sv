@@ -40,6 +40,7 @@ module wpc_update #(
   logic [31:0]                      base_step;
   logic [31:0]                      base_acc;
   logic [31:0]                      base_newest;
+  logic                             newest_match;
   logic signed [15:0]               tap_product [DERIV_TAPS];
   logic signed [GRADIENT_WIDTH-1:0] correlation;
   logic                             update_cor;
@@ -103,7 +104,14 @@ module wpc_update #(
     base_acc <= write_en && write_addr == pattern_step ? write_data : base_step;
   end
 
-  assign base_newest = write_en && write_addr == pattern_acc ? write_data : base_acc;
+  // The write register's address and the ACC pattern load at every edge, so their compare is taken
+  // one cycle early from the values that they are about to load. The accumulate loop below then
+  // starts from a register rather than from an 8-bit compare fanned out over the select.
+  always_ff @(posedge clk) begin
+    newest_match <= (update_acc ? pattern_acc : host_addr) == pattern_step;
+  end
+
+  assign base_newest = write_en && newest_match ? write_data : base_acc;
 
   // COR
   for (genvar j = 0; j < DERIV_TAPS; j++) begin : g_tap
