@@ -368,7 +368,16 @@ from a report, a review or a failing test. Changes since:
      - each lane keeps a copy of the derivative response, erasure gain and
        step shifts, one cycle behind the registers
      - run 6: the configuration wire from band B took 4.4 ns of the worst
-       setup path into a band A product The outline follows from the frozen
+       setup path into a band A product
+   * - 0bc1128
+     - the newest same-pattern match of the coefficient and statistics
+       accumulate is registered one cycle early; the estimate's sign select
+       by b moves ahead of the MUL registers
+     - run 7: the worst paths ran from the write address through the 8-bit
+       compare into the accumulate, and from b through a select fanned over
+       every product bit into the EST sum
+
+The outline follows from the frozen
 cell area (691,081 um2 after synthesis) and the twelve macros
 (1,155,200 um2) at 52% utilization and 1.5:1, and is fixed with it:
 

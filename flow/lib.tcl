@@ -137,3 +137,54 @@ proc release_regions {} {
   }
   puts "release_regions: $released placement groups released"
 }
+
+# REPAIR BUFFER CHAINS
+# Setup repair can string many single-fanout buffers in series along one net and then leave the path
+# failing. Chains of at least min_length buffers that repair inserted (rebuffer*) are listed, and
+# removed when asked, so that the next repair starts again from the plain net.
+proc buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match "rebuffer*" [regsub {^.*/} [$inst getName] ""]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} continue
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1 || [llength [$output getBTerms]]} continue
+    set sink [[lindex $sinks 0] getInst]
+    if {[string match "rebuffer*" [regsub {^.*/} [$sink getName] ""]]} {
+      dict set next [$inst getName] $sink
+      dict set has_previous [$sink getName] 1
+    }
+  }
+  set chains {}
+  dict for {name sink} $next {
+    if {[dict exists $has_previous $name]} continue
+    set chain [list [$block findInst $name]]
+    set current $name
+    while {[dict exists $next $current]} {
+      set following [dict get $next $current]
+      lappend chain $following
+      set current [$following getName]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc remove_buffer_chains {min_length} {
+  set chains [buffer_chains $min_length]
+  set members [concat {*}$chains]
+  puts "remove_buffer_chains: [llength $chains] chains of $min_length or more, [llength $members] buffers"
+  # remove_buffers with no argument strips every buffer, the clock tree too
+  if {[llength $members]} {
+    remove_buffers {*}[lmap inst $members {$inst getName}]
+  }
+  return [llength $members]
+}
