@@ -15,8 +15,13 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+hold_back_weak_buffers
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[remove_buffer_chains 4]} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+release_weak_buffers
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -9,8 +9,13 @@ global_route -congestion_report_file $build/reports/groute.markers.rpt -verbose 
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 
+hold_back_weak_buffers
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[remove_buffer_chains 4]} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+release_weak_buffers
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

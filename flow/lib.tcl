@@ -138,6 +138,19 @@ proc release_regions {} {
   puts "release_regions: $released placement groups released"
 }
 
+# WEAK BUFFERS
+# Fanout trees, the reset trees among them, and setup repeaters are built from buffers of drive 4 and
+# up: chains of the smallest buffers across a band gave the reset 3.3 ns of recovery miss (run 5).
+# The delay cells are buffers too and are held back with them, except for hold repair.
+proc hold_back_weak_buffers {} {
+  set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+}
+
+proc release_weak_buffers {} {
+  unset_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+  apply_dont_use
+}
+
 # REPAIR BUFFER CHAINS
 # Setup repair can string many single-fanout buffers in series along one net and then leave the path
 # failing. Chains of at least min_length buffers that repair inserted (rebuffer*) are listed, and

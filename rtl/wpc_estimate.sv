@@ -4,6 +4,7 @@ module wpc_estimate #(
   parameter int DERIV_TAPS = 3
 ) (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic signed [7:0]  ctx_sample,    // y[k], cycle 1
   input  logic signed [10:0] ctx_linear,    // linear target, cycle 1
   input  logic signed [7:0]  cfg_q [DERIV_TAPS],
@@ -11,7 +12,8 @@ module wpc_estimate #(
   input  logic signed [15:0] peer_s [4],    // s of every lane, cycle 3
   input  logic [1:0]         peer_b [4],    // b of every lane, cycle 3
   input  logic signed [15:0] own_m,         // m of this lane, cycle 3
-  output logic signed [7:0]  err            // e[k], cycle 5
+  output logic signed [7:0]  err,           // e[k], cycle 5
+  output logic signed [7:0]  err_peer       // e[k] for the other lanes, cycle 5
 );
 
   localparam int PRODUCT_WIDTH = 24;
@@ -114,6 +116,18 @@ module wpc_estimate #(
 
   always_ff @(posedge clk) begin
     err <= saturate(error_wide);
+  end
+
+  // PEER COPY
+  // The other lanes read a register of their own, so that this lane's error can stay beside its
+  // statistics while the copy is placed toward the lanes that read it. The reset keeps synthesis
+  // from merging the two registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_peer <= '0;
+    end else begin
+      err_peer <= saturate(error_wide);
+    end
   end
 
 endmodule

@@ -99,6 +99,7 @@ module wpc_lane #(
   logic [1:0]         access_bank_pending;
   logic [1:0]         access_bank_done;
   logic signed [7:0]  window_err [DERIV_TAPS];
+  logic signed [7:0]  err_own;
   logic               last_measured;
 
   // CLOCK GATE
@@ -222,7 +223,7 @@ module wpc_lane #(
       logic signed [7:0] held;
 
       always_ff @(posedge gated_clk) begin
-        held <= peer_err[LANE + j];
+        held <= j == 0 ? err_own : peer_err[LANE + j];
       end
 
       assign window_err[j] = held;
@@ -271,6 +272,7 @@ module wpc_lane #(
     .DERIV_TAPS (DERIV_TAPS)
   ) u_estimate (
     .clk        (gated_clk),
+    .rst_n      (rst_n),
     .ctx_sample (ctx_sample),
     .ctx_linear (ctx_linear),
     .cfg_q      (shift_copy),
@@ -278,7 +280,8 @@ module wpc_lane #(
     .peer_s     (peer_s),
     .peer_b     (peer_b),
     .own_m      (coef_value[31:16]),
-    .err        (err)
+    .err        (err_own),
+    .err_peer   (err)
   );
 
   wpc_update #(
@@ -324,7 +327,7 @@ module wpc_lane #(
     .pattern_err  (pattern_err),
     .pattern_cor  (pattern_cor),
     .measured_cor (measured_cor),
-    .err          (err),
+    .err          (err_own),
     .err_cor      (window_err[0]),
     .read_data0   (stat0_read),
     .read_data1   (stat1_read),

@@ -93,10 +93,12 @@ set place_pad_sites 1
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_16
 # Leaves of sg13g2_buf_2 gave clock pins 179 ps of slew at typical, over the 150 ps that sign-off allows.
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4}
+# Repeaters every 120 um made the lane trees 10 to 11 buffers deep and 3.6 ns long at slow; strong
+# buffers every 300 um halve the depth.
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 120
+set cts_buffer_distance 300
 
 # ROUTING
 set route_layers Metal2-Metal5
