@@ -376,6 +376,10 @@ from a report, a review or a failing test. Changes since:
      - run 7: the worst paths ran from the write address through the 8-bit
        compare into the accumulate, and from b through a select fanned over
        every product bit into the EST sum
+   * - 47dd151
+     - each lane's error has a second register for the other lanes
+     - run 8: the error register sat toward the lanes that read it, 1.7 ns
+       of wire from the lane's own statistics
 
 The outline follows from the frozen
 cell area (691,081 um2 after synthesis) and the twelve macros

@@ -80,3 +80,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 
      - 
      - :doc:`run07_configuration_copy`
+   * - 8
+     - 0bc1128
+     - clock tree
+     - -0.659 / -119.8 placed, -1.198 / -291.9 after the tree (flow)
+     - -0.046 (fast, after the tree)
+     - 
+     - 
+     - 
+     - :doc:`run08_placement_repair`
