@@ -193,11 +193,26 @@ proc buffer_chains {min_length} {
 
 proc remove_buffer_chains {min_length} {
   set chains [buffer_chains $min_length]
-  set members [concat {*}$chains]
-  puts "remove_buffer_chains: [llength $chains] chains of $min_length or more, [llength $members] buffers"
-  # remove_buffers with no argument strips every buffer, the clock tree too
-  if {[llength $members]} {
-    remove_buffers {*}[lmap inst $members {$inst getName}]
+  set names [lmap inst [concat {*}$chains] {$inst getName}]
+  puts "remove_buffer_chains: [llength $chains] chains of $min_length or more, [llength $names] buffers"
+  if {![llength $names]} {
+    return 0
   }
-  return [llength $members]
+  # remove_buffers strips every buffer, the clock tree too, when an argument matches nothing, so it is
+  # given timer instances found by their exact names, one argument each.
+  set cells {}
+  foreach name $names {
+    set cell [sta::find_instance $name]
+    if {$cell eq "" || $cell eq "NULL"} {
+      error "remove_buffer_chains: no timer instance $name"
+    }
+    lappend cells $cell
+  }
+  set before [llength [[ord::get_db_block] getInsts]]
+  remove_buffers {*}$cells
+  set removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
+  if {$removed != [llength $names]} {
+    error "remove_buffer_chains: removed $removed buffers, expected [llength $names]"
+  }
+  return $removed
 }
