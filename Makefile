@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion cts groute route antenna fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion cts groute route antenna close fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -135,7 +135,17 @@ $(BUILD)/antenna.odb: $(BUILD)/antenna.hash
 	$(call run_stage,$(OPENROAD) flow/antenna.tcl,antenna)
 antenna: $(BUILD)/antenna.odb
 
-$(BUILD)/fill.hash: $(BUILD)/antenna.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
+# CLOSING ROUND
+# Setup and hold repaired once more against the routed database's own extraction, with the tree frozen.
+ECO_LIB := flow/eco_lib.tcl flow/views_lib.tcl flow/views_spef.tcl
+$(BUILD)/close.hash: $(BUILD)/antenna.odb flow/close.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+	$(call stamp,ROUTING|CLOSING)
+$(BUILD)/close.odb: $(BUILD)/close.hash
+	$(call run_stage,{ FLOW_DB=$(BUILD)/antenna.odb FLOW_SPEF=$(BUILD)/parasitics/antenna $(OPENROAD) flow/views_spef.tcl \
+		&& $(OPENROAD) flow/close.tcl; },close)
+close: $(BUILD)/close.odb
+
+$(BUILD)/fill.hash: $(BUILD)/close.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/final.odb: $(BUILD)/fill.hash
 	$(call run_stage,$(OPENROAD) flow/fill.tcl,fill)
@@ -301,7 +311,7 @@ $(B0)/start.odb $(B0)/parasitics/start_slow.spef $(B0)/parasitics/start_typ.spef
 	cp $(BUILD)/final.odb $(B0)/start.odb
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/start.odb FLOW_SPEF=$(B0)/parasitics/start $(OPENROAD) flow/views_spef.tcl,start_spef)
 
-$(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl flow/views_lib.tcl $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
+$(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
 	$(call stamp,ROUTING)
 $(B0)/final.odb: $(B0)/eco.hash
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) $(OPENROAD) flow/wpc/eco.tcl,eco)

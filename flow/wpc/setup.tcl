@@ -110,5 +110,10 @@ set hold_margin 0.03
 set setup_margin 0.0
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# CLOSING
+# The closing round on the routed database repairs against its extraction with a little margin.
+set close_setup_margin 0.02
+set close_buffer_percent 2.0
+
 # CHECKS
 set check_utilization_growth 0.04

@@ -1,0 +1,42 @@
+source [file dirname [info script]]/lib.tcl
+source $flow_dir/views_lib.tcl
+source $flow_dir/eco_lib.tcl
+
+# A0 closing round on the routed database, timed on its own extraction, with the tree frozen.
+read_libraries
+read_db $build/antenna.odb
+source $flow_dir/routing_layers.tcl
+# Placement estimates first, so that the resizer can estimate the nets that it changes; the
+# extraction then annotates every routed net.
+set_parasitics
+estimate_parasitics -placement
+read_parasitics $build/parasitics/antenna $corners
+set ::clock_tree_built 1
+read_constraints
+apply_dont_use
+report_timing_summary close_start
+
+set start_masters [cell_masters]
+set start_connections [net_connections]
+set start_places [cell_places]
+
+# REPAIR
+set held [freeze_clock_tree]
+hold_back_weak_buffers
+# On a routed database the resizer can fail to split a net (RSZ-3006); repair then goes on without it.
+if {[catch {repair_design} message]} {
+  puts "close: repair_design stopped: $message"
+}
+repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent
+release_weak_buffers
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $close_buffer_percent
+release_clock_tree $held
+report_timing_summary close_repaired
+
+# ROUTING
+legalize $start_masters
+if {[unroute_changed $start_masters $start_connections $start_places]} {
+  route_changed close
+  repair_eco_antennas 3 close
+}
+save_stage close
