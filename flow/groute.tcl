@@ -9,12 +9,11 @@ global_route -congestion_report_file $build/reports/groute.markers.rpt -verbose 
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 
+# Setup is repaired once more on the routed database's own extraction (close.tcl). Against the
+# global-route estimate, setup repair ran for 45 minutes without finishing its first pass (run 9),
+# so this stage repairs slew, capacitance and hold only.
 hold_back_weak_buffers
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-if {[remove_buffer_chains 4]} {
-  repair_timing -setup -setup_margin $setup_margin
-}
 release_weak_buffers
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
