@@ -2,8 +2,11 @@ include = ["signoff/wpc.limits.toml", "signoff/wpc_b0.limits.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "wpc"                 # the A0 build folder under build/ that B0 was made from
+
 [files]
-synth = "build/wpc/synth.v"
+synth = "build/$layout/synth.v"
 odb = "build/b0/final.odb"
 gds = "build/b0/final.gds"
 
