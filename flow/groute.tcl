@@ -9,13 +9,13 @@ global_route -congestion_report_file $build/reports/groute.markers.rpt -verbose 
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 
-# Setup is repaired once more on the routed database's own extraction (close.tcl). Against the
-# global-route estimate, setup repair ran for 45 minutes without finishing its first pass (run 9),
-# so this stage repairs slew, capacitance and hold only.
+# Setup and hold are repaired on the routed database's own extraction (close.tcl). Against the
+# global-route estimate, each buffer costs an incremental route: setup repair ran 45 minutes without
+# finishing its first pass and hold repair 20 minutes (run 9), so this stage repairs slew and
+# capacitance only.
 hold_back_weak_buffers
 repair_design
 release_weak_buffers
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
