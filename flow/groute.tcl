@@ -16,9 +16,11 @@ report_timing_summary groute_before_repair
 hold_back_weak_buffers
 repair_design
 release_weak_buffers
+
+# The incremental route follows the cells that legalization moves, so it starts ahead of it.
+global_route -start_incremental
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental -allow_congestion
 
 # Diodes where the global routes break the antenna ratio, before detailed routing
