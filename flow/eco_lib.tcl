@@ -120,7 +120,7 @@ proc repair_eco_antennas {rounds report} {
   global build
   for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
     set before [cell_masters]
-    repair_antennas sg13g2_antennanp/A -iterations 5
+    repair_antennas sg13g2_antennanp -iterations 5
     legalize $before
     detailed_route -output_drc $build/reports/${report}_antenna.drc.rpt -droute_end_iter 64 -verbose 1
   }
