@@ -100,6 +100,8 @@ module wpc_lane #(
   logic [1:0]         access_bank_done;
   logic signed [7:0]  window_err [DERIV_TAPS];
   logic signed [7:0]  err_own;
+  logic               coef_collision;
+  logic               stat_collision;
   logic               last_measured;
 
   // CLOCK GATE
@@ -178,10 +180,12 @@ module wpc_lane #(
   );
 
   // READ DATA REGISTERS
+  // A word whose read met a port B write loads zero here, and the forwarding supplies the written
+  // word. Firmware reads only while no port B write can be latched, so its data is never cleared.
   always_ff @(posedge gated_clk) begin
-    coef_read <= coef_rdata;
-    stat0_read <= stat0_rdata;
-    stat1_read <= stat1_rdata;
+    coef_read <= coef_collision ? '0 : coef_rdata;
+    stat0_read <= stat_collision ? '0 : stat0_rdata;
+    stat1_read <= stat_collision ? '0 : stat1_rdata;
   end
 
   // HOST WRITES
@@ -306,8 +310,9 @@ module wpc_lane #(
     .cfg_r         (erase_copy),
     .cfg_step_s    (step_s_copy),
     .cfg_step_m    (step_m_copy),
-    .read_data     (coef_read),
-    .bank_value    (coef_value),
+    .read_data      (coef_read),
+    .read_collision (coef_collision),
+    .bank_value     (coef_value),
     .host_write    (host_coef_write),
     .host_addr     (host_addr),
     .host_data     (host_data),
@@ -317,28 +322,29 @@ module wpc_lane #(
   );
 
   wpc_stats u_stats (
-    .clk          (gated_clk),
-    .rst_n        (rst_n),
-    .rst_sync_n   (rst_sync_n),
-    .pattern_ctx  (ctx_pattern),
-    .pattern_rd   (pattern_rd),
-    .pattern_mul  (pattern_mul),
-    .pattern_est  (pattern_est),
-    .pattern_err  (pattern_err),
-    .pattern_cor  (pattern_cor),
-    .measured_cor (measured_cor),
-    .err          (err_own),
-    .err_cor      (window_err[0]),
-    .read_data0   (stat0_read),
-    .read_data1   (stat1_read),
-    .host_write   (host_stat_write),
-    .host_addr    (host_addr),
-    .host_data    (host_data),
-    .write_en     (stat_write_en),
-    .write_addr   (stat_write_addr),
-    .write_data0  (stat0_write_data),
-    .write_data1  (stat1_write_data),
-    .count_frozen (count_frozen)
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .rst_sync_n     (rst_sync_n),
+    .pattern_ctx    (ctx_pattern),
+    .pattern_rd     (pattern_rd),
+    .pattern_mul    (pattern_mul),
+    .pattern_est    (pattern_est),
+    .pattern_err    (pattern_err),
+    .pattern_cor    (pattern_cor),
+    .measured_cor   (measured_cor),
+    .err            (err_own),
+    .err_cor        (window_err[0]),
+    .read_data0     (stat0_read),
+    .read_data1     (stat1_read),
+    .read_collision (stat_collision),
+    .host_write     (host_stat_write),
+    .host_addr      (host_addr),
+    .host_data      (host_data),
+    .write_en       (stat_write_en),
+    .write_addr     (stat_write_addr),
+    .write_data0    (stat0_write_data),
+    .write_data1    (stat1_write_data),
+    .count_frozen   (count_frozen)
   );
 
 endmodule

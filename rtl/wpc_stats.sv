@@ -14,6 +14,7 @@ module wpc_stats (
   input  logic signed [7:0] err_cor,         // e[k], cycle 6
   input  logic [31:0]       read_data0,      // read data registers, cycle 3
   input  logic [31:0]       read_data1,
+  output logic              read_collision,  // read data registers to load zero, cycle 2
   input  logic [1:0]        host_write,      // statistics 0 and 1
   input  logic [7:0]        host_addr,
   input  logic [31:0]       host_data,
@@ -55,8 +56,9 @@ module wpc_stats (
     .write_en    (write_en[0]),
     .write_addr  (write_addr),
     .write_data  (write_entry),
-    .read_data   ({read_data1, read_data0}),
-    .bank_value  (),
+    .read_data    ({read_data1, read_data0}),
+    .collision_rd (read_collision),
+    .bank_value   (),
     .base        (base_mul)
   );
 

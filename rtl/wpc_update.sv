@@ -22,6 +22,7 @@ module wpc_update #(
   input  logic [3:0]         cfg_step_s,
   input  logic [3:0]         cfg_step_m,
   input  logic [31:0]        read_data,                // read data register, cycle 3
+  output logic               read_collision,           // read data register to load zero, cycle 2
   output logic [31:0]        bank_value,               // collision bypassed word, cycle 3
   input  logic               host_write,
   input  logic [7:0]         host_addr,
@@ -88,8 +89,9 @@ module wpc_update #(
     .write_en    (write_en),
     .write_addr  (write_addr),
     .write_data  (write_data),
-    .read_data   (read_data),
-    .bank_value  (bank_value),
+    .read_data    (read_data),
+    .collision_rd (read_collision),
+    .bank_value   (bank_value),
     .base        (base_mul)
   );
 
