@@ -380,7 +380,7 @@ from a report, a review or a failing test. Changes since:
      - each lane's error has a second register for the other lanes
      - run 8: the error register sat toward the lanes that read it, 1.7 ns
        of wire from the lane's own statistics
-   * - this change
+   * - a589ed7
      - a read that meets a port B write loads zero into the read data
        register, and the forwarding ORs in the written word from a register
      - run 9: the worst placed paths ran from the collision flag through a

@@ -89,3 +89,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 
      - 
      - :doc:`run08_placement_repair`
+   * - 10
+     - a589ed7
+     - placement
+     - -0.367 / -1.98 placed (flow)
+     - -0.497 placed, ideal clocks
+     - 
+     - 
+     - 
+     - :doc:`run10_collision_or`
