@@ -95,7 +95,7 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - -0.740 / -30.05 (sign-off), -0.983 / -62.49 after the closing round (flow)
      - -0.368 (slow), -0.264 (fast) (sign-off)
      - 0
-     - 0 (router); KLayout see record
+     - 0 (router), clean (KLayout)
      - 63,695 instances at global route
      - :doc:`run09_clean_build`
    * - 10
