@@ -286,7 +286,7 @@ ci:
 # B0 ECO
 # B0 is a script on the routed A0 database. Its start is a copy of that database, kept beside the result,
 # so that [frozen] compares with what the ECO actually read.
-B0 := build/b0
+B0 ?= build/b0
 B0_SDC := constraints/b0/wpc_func.sdc constraints/b0/wpc_shift.sdc
 ECO_STAGES := start final
 ECO_MODES := func shift

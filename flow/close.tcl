@@ -24,7 +24,10 @@ set start_places [cell_places]
 set held [freeze_clock_tree]
 hold_back_weak_buffers
 # On a routed database the resizer can fail to split a net (RSZ-3006); repair then goes on without it.
-if {[catch {repair_design} message]} {
+if {[catch {repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin} message]} {
+  if {![string match "*RSZ-3006*" $message]} {
+    error $message
+  }
   puts "close: repair_design stopped: $message"
 }
 repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent

@@ -16,7 +16,7 @@ read_constraints
 estimate_parasitics -placement
 
 hold_back_weak_buffers
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 if {[remove_buffer_chains 4]} {
   repair_timing -setup -setup_margin $setup_margin

@@ -21,7 +21,8 @@ foreach inst [$db_block getInsts] {
 puts [format "floorplan cells %d after buffer removal, without buffers and ties %d" $cells [expr {$cells - $buffers - $ties}]]
 
 # CORE SIZE
-# Every tie load will get a tie cell of its own, so the ties are counted by their loads.
+# The core is the outline fixed at freeze. The cell area, with every tie load counted as a tie cell of
+# its own, is reported against it.
 set cell_area 0.0
 set macro_area 0.0
 set macro_width 0.0
@@ -47,9 +48,11 @@ foreach inst [$db_block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $track_pitch_x) * $track_pitch_x}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+foreach {size pitch} [list $core_width $track_pitch_x $core_height $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "core size $size is not a multiple of $pitch"
+  }
+}
 set core_x [expr {ceil($core_margin / $track_pitch_x) * $track_pitch_x}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
@@ -82,7 +85,7 @@ set band [expr {($core_height - 4 * $macro_height - $macro_back_gap) / 2}]
 set summary [join [list \
   [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area] \
   [format "core %.2f x %.2f um (%.3f:1), die %.2f x %.2f um" $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height] \
-  [format "utilization %.1f%% (target %.0f%%)" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $core_utilization}]] \
+  [format "utilization %.1f%% (planned %.0f%% at freeze)" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $core_utilization_planned}]] \
   [format "corridors %.1f um each, bands %.1f um high" $corridor $band]] "\n"]
 puts $summary
 set file [open $build/reports/floorplan.rpt w]

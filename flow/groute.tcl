@@ -14,7 +14,7 @@ report_timing_summary groute_before_repair
 # finishing its first pass and hold repair 20 minutes (run 9), so this stage repairs slew and
 # capacitance only.
 hold_back_weak_buffers
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 release_weak_buffers
 
 # The incremental route follows the cells that legalization moves, so it starts ahead of it.

@@ -14,7 +14,7 @@ apply_dont_use
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
 hold_back_weak_buffers
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement

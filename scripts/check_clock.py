@@ -32,6 +32,8 @@ def fail(message):
 
 
 kit = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref"
+# The cells' Liberty that sign-off and the flow time with (flow/wpc/setup.tcl).
+cell_libs = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/ihp-sg13g2/lib"
 corner_libs = {
     "slow": ["sg13g2_stdcell_slow_1p08V_125C", "RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C"],
     "fast": ["sg13g2_stdcell_fast_1p32V_m40C", "RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C"],
@@ -39,7 +41,7 @@ corner_libs = {
 }
 inputs = [Path(args.db), *map(Path, modes.values())]
 for corner in args.corners:
-    inputs += [kit / "sg13g2_stdcell/lib" / f"{corner_libs[corner][0]}.lib",
+    inputs += [cell_libs / f"{corner_libs[corner][0]}.lib",
                kit / "sg13g2_sram/lib" / f"{corner_libs[corner][1]}.lib"]
     if args.spef:
         inputs.append(Path(args.spef.format(corner=corner)))
@@ -118,7 +120,7 @@ def session(mode, corner):
     log = work / f"{mode}_{corner}.log"
     script.write_text(SESSION.format(
         work=work, corner=corner, db=args.db, sdc=modes[mode],
-        cell_lib=kit / "sg13g2_stdcell/lib" / f"{corner_libs[corner][0]}.lib",
+        cell_lib=cell_libs / f"{corner_libs[corner][0]}.lib",
         macro_lib=kit / "sg13g2_sram/lib" / f"{corner_libs[corner][1]}.lib",
         spef=args.spef.format(corner=corner) if args.spef else ""))
     with open(log, "w") as handle:

@@ -68,13 +68,14 @@ for inst in block.getInsts():
     elif not re.match(r"sg13g2_(fill|decap)", master.getName()):
         cell_area += area
 utilization = (cell_area + macro_area) / core_area
-target = float(setting("core_utilization"))
+target = float(setting("core_utilization_planned"))
 growth = float(setting("check_utilization_growth"))
 aspect = (core[2] - core[0]) / (core[3] - core[1])
 notes.append(f"utilization {100 * utilization:.1f}% against {100 * target:.0f}% planned, core aspect {aspect:.3f}")
 check(target - 0.01 <= utilization <= target + growth,
       f"utilization {100 * utilization:.1f}% outside {100 * (target - 0.01):.0f}% to {100 * (target + growth):.0f}%")
-check(abs(aspect - float(setting("core_aspect"))) < 0.01, f"core aspect {aspect:.3f}, planned {setting('core_aspect')}")
+for name, size in (("core_width", core[2] - core[0]), ("core_height", core[3] - core[1])):
+    check(abs(size - float(setting(name))) < 0.005, f"{name} {size:.2f} um, declared {setting(name)} um")
 
 # MACRO KEEP-OUTS
 halo = float(setting("macro_halo"))

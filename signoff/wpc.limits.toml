@@ -54,3 +54,20 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_msamples_per_s"
 min = 547.9                    # four samples a cycle at 7.30 ns
+
+# OUTLINE
+# Fixed at RTL freeze: core 2307.84 x 1538.46 um (1.5:1 at 52% of the frozen synthesized area with the twelve macros), die 2328.00 x 1561.14 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3634000.0
+max = 3634700.0
+
+[[goal]]
+figure = "die_width_um"
+min = 2327.99
+max = 2328.01
+
+[[goal]]
+figure = "die_height_um"
+min = 1561.13
+max = 1561.15

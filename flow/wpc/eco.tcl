@@ -7,10 +7,14 @@ set sdc_func constraints/b0/wpc_func.sdc
 set eco_hold_margin 0.015
 set eco_buffer_percent 2.5
 set eco_antenna_rounds 3
+# B0 repairs to its own 0.9 ns limit with a small margin, within its cell budget.
+set eco_slew_margin 5
 
 # START
 read_libraries
 read_db $build/start.odb
+# Fillers go before any estimate: removed after it, they leave the estimator inconsistent (EST-0104).
+remove_fillers
 source $flow_dir/routing_layers.tcl
 # Placement estimates first, so that the resizer can estimate the nets that it changes; the
 # extraction then annotates every routed net.
@@ -22,14 +26,13 @@ read_constraints
 apply_dont_use
 report_timing_summary eco_start
 
-remove_fillers
 set start_masters [cell_masters]
 set start_connections [net_connections]
 set start_places [cell_places]
 
 # REPAIR
 set held [freeze_clock_tree]
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 release_clock_tree $held
 report_timing_summary eco_repaired

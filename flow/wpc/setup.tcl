@@ -12,10 +12,13 @@ set cell_gds $cell_dir/gds/sg13g2_stdcell.gds
 set macro_gds [list $sram_dir/gds/$macro_cell.gds]
 
 # The SRAM's fast view is characterized at -55 C, the cells at -40 C.
+# The cells' Liberty is the revision that sign-off times with, the flow platform's copy of the kit's
+# views: the kit's later revision read setup 0.3 ns worse on the same routed database (run 9).
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corners {slow fast}
-set libs(slow) [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${macro_cell}_slow_1p08V_125C.lib]
-set libs(fast) [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${macro_cell}_fast_1p32V_m55C.lib]
-set libs(typ) [list $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${macro_cell}_typ_1p20V_25C.lib]
+set libs(slow) [list $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${macro_cell}_slow_1p08V_125C.lib]
+set libs(fast) [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${macro_cell}_fast_1p32V_m55C.lib]
+set libs(typ) [list $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${macro_cell}_typ_1p20V_25C.lib]
 
 set sdc_func constraints/wpc_func.sdc
 set sdc_shift constraints/wpc_shift.sdc
@@ -28,6 +31,11 @@ set dont_use {
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 set synth_dont_use [concat $dont_use {sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_dl*}]
+# Electrical repair aims under the limits by these margins, in percent. Routed wires read longer than the
+# placement estimate, which left 48 slew pins and 7 SRAM outputs over their limits at sign-off (run 9);
+# 25% on the 1.2 ns core limit also keeps A0's transitions near B0's 0.9 ns.
+set repair_slew_margin 25
+set repair_cap_margin 20
 
 # SYNTHESIS
 set synth_kept_modules {wpc_lane wpc_context wpc_align wpc_regs wpc_reg_cdc wpc_bank_access}
@@ -37,8 +45,11 @@ set synth_abc_load_ff 6.0
 
 # FLOORPLAN
 set site CoreSite
-set core_utilization 0.52
-set core_aspect 1.5
+# The outline is the one declared at RTL freeze (doc/plan.rst, Floorplan): core 2307.84 x 1538.46 um,
+# 1.5:1 at 52% of the frozen synthesized area with the twelve macros; die 2328.00 x 1561.14 um.
+set core_width 2307.84
+set core_height 1538.46
+set core_utilization_planned 0.52
 set core_margin 10.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -99,6 +110,12 @@ set cts_buffers {sg13g2_buf_16 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
+# Groups of the designed tree (flow/wpc/clock.tcl): 64 sinks make a local tree of two levels, a root
+# buffer and eight leaf buffers of eight sinks each.
+set cts_group_size 64
+set cts_clock_ports {clk reg_clk}
+set cts_gate_cell sg13g2_slgcp_1
+set cts_free_head_cell sg13g2_buf_1
 
 # ROUTING
 set route_layers Metal2-Metal5
