@@ -270,18 +270,26 @@ signoff: $(BUILD)/final.gds
 		"$(MAKE) signoff-b0" \
 		"$(MAKE) views-b0"
 
-# Landing checks: bench and mutants, the flow through global placement, floorplan and early sign-off.
+# Landing checks: bench and mutants beside the flow through placement, floorplan and early sign-off.
+# The two groups run side by side (6 sign-off jobs beside the flow's $(NUM) threads).
+CI_FUNCTION_JOBS ?= 6
 ci:
-	scripts/run_checks.sh "ci" \
+	@mkdir -p $(CHECKS)
+	@scripts/run_checks.sh "ci function" \
 		"$(MAKE) test-model" \
-		"$(MAKE) signoff-function" \
+		"$(MAKE) signoff-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)" \
 		"$(MAKE) check-fourstate" \
-		"$(MAKE) check-fourstate-bad" \
+		"$(MAKE) check-fourstate-bad" > $(CHECKS)/ci_function.log 2>&1 & function=$$!; \
+	scripts/run_checks.sh "ci flow" \
 		"$(MAKE) place" \
 		"$(MAKE) check-floorplan" \
 		"$(MAKE) check-floorplan-bad" \
 		"$(MAKE) check-macro-resets check-macro-resets-bad CHECK_STAGE=place" \
-		"$(MAKE) signoff-early"
+		"$(MAKE) signoff-early"; flow=$$?; \
+	wait $$function; function_status=$$?; \
+	cat $(CHECKS)/ci_function.log; \
+	echo "ci: flow group $$([ $$flow -eq 0 ] && echo passed || echo FAILED), function group $$([ $$function_status -eq 0 ] && echo passed || echo FAILED)"; \
+	[ $$flow -eq 0 ] && [ $$function_status -eq 0 ]
 
 # B0 ECO
 # B0 is a script on the routed A0 database. Its start is a copy of that database, kept beside the result,
@@ -290,7 +298,7 @@ B0 ?= build/b0
 B0_SDC := constraints/b0/wpc_func.sdc constraints/b0/wpc_shift.sdc
 ECO_STAGES := start final
 ECO_MODES := func shift
-ECO_CORNERS := slow fast
+ECO_CORNERS := slow typ fast
 ECO_FIGURES := $(foreach stage,$(ECO_STAGES),$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(B0)/reports/eco_$(stage)_$(mode)_$(corner).txt)))
 
 # $(1) build folder for the log, $(2) command, $(3) log name
@@ -331,12 +339,12 @@ $(B0)/final.gds: $(B0)/final.odb flow/def.tcl flow/gds.py
 
 eco-report: $(B0)/final.odb $(ECO_FIGURES)
 	$(OPENROAD_PYTHON) scripts/eco_report.py --start $(B0)/start.odb --final $(B0)/final.odb \
-		--figures $(B0)/reports --report $(B0)/reports/eco.rpt
+		--figures $(B0)/reports --corners $(ECO_CORNERS) --report $(B0)/reports/eco.rpt
 
 eco-report-bad: $(B0)/final.odb $(ECO_FIGURES)
 	@mkdir -p $(CHECKS)
 	@if $(OPENROAD_PYTHON) scripts/eco_report.py --start $(B0)/start.odb --final $(B0)/final.odb \
-		--figures $(B0)/reports --added-pct 0 --moved-pct 0 --report $(CHECKS)/eco_bad.rpt; then \
+		--figures $(B0)/reports --corners $(ECO_CORNERS) --added-pct 0 --moved-pct 0 --report $(CHECKS)/eco_bad.rpt; then \
 		echo "eco_report passed an ECO with no cells allowed"; exit 1; \
 	else echo "eco_report failed as expected"; fi
 

@@ -12,6 +12,7 @@ parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--added-pct", type=float, default=3.0, help="limit on added cells, percent of the start's cells")
 parser.add_argument("--moved-pct", type=float, default=2.0, help="limit on moved cells, percent of the start's cells")
+parser.add_argument("--hold-pct", type=float, default=8.0, help="limit on delay cells, percent of standard-cell area")
 parser.add_argument("--report", help="file for the tables")
 args = parser.parse_args()
 
@@ -47,7 +48,8 @@ def cells(path):
         master = inst.getMaster()
         if master.getType() == "CORE_SPACER" or master.getName().startswith(("sg13g2_fill_", "sg13g2_decap_")):
             continue
-        found[inst.getName()] = (master.getName(), tuple(inst.getLocation()), inst.getOrient(), master.isBlock())
+        area = block.dbuToMicrons(master.getWidth()) * block.dbuToMicrons(master.getHeight())
+        found[inst.getName()] = (master.getName(), tuple(inst.getLocation()), inst.getOrient(), master.isBlock(), area)
     return found
 
 
@@ -75,6 +77,20 @@ for label, names in (("added", added), ("removed", removed), ("resized", resized
         failures.append(f"{len(names)} cells {label}, {share:.2f}% of {len(start)} (limit {limit:g}%)")
 for name in macros:
     failures.append(f"macro {name} changed: {start[name][:3]} to {final.get(name, ('removed',))[:3]}")
+macro_count = sum(1 for name in kept if start[name][3])
+if not macro_count:
+    failures.append("no macros in the start database")
+say(f"macros     {macro_count:7d} kept, {len(macros)} moved, turned or removed")
+
+# HOLD CELLS
+# Delay cells against the standard-cell area of the final database, the ECO's cells included.
+cell_area = sum(item[4] for item in final.values() if not item[3])
+hold_area = sum(item[4] for item in final.values() if not item[3] and item[0].startswith("sg13g2_dlygate"))
+hold_share = 100.0 * hold_area / cell_area if cell_area else 100.0
+say(f"hold cells {sum(1 for item in final.values() if item[0].startswith('sg13g2_dlygate')):7d} "
+    f"{hold_share:7.2f}% {args.hold_pct:7.2f}% of {cell_area:.0f} um2 standard-cell area")
+if hold_share > args.hold_pct:
+    failures.append(f"delay cells take {hold_share:.2f}% of the standard-cell area (limit {args.hold_pct:g}%)")
 
 masters = {}
 for name in added:
