@@ -134,10 +134,29 @@ and holds them until ``reg_ack`` is high for one ``reg_clk`` cycle. In that cycl
 ``reg_rdata`` carries the read data (0 for writes and for errors) and
 ``reg_err`` tells whether the request had no effect. ``reg_rdata`` and
 ``reg_err`` hold their values until the next acknowledge. ``reg_req`` must be
-low for at least one cycle after ``reg_ack`` before the next request. A transfer
-takes about 5 ``reg_clk`` cycles for a register and 10 for a bank word, and
-back-to-back transfers about 8 and 13, because each waits for the previous
-acknowledge to fall.
+low for at least one cycle after ``reg_ack`` before the next request.
+
+A transfer crosses to ``clk`` and back by a four-phase handshake through two-flop
+synchronizers. In simulation a synchronizer passes a level at the second rising
+edge of the receiving clock after the level changes. In silicon it may pass it
+one edge later, so each crossing can take one more cycle of the receiving clock.
+Away from resets a transfer runs on these edges:
+
+* The port starts the transfer at the first ``reg_clk`` edge at which it is
+  free and samples ``reg_req`` high.
+* The ``clk`` side sees the request at the second ``clk`` edge after the start.
+* It holds the response and raises its acknowledge exactly 7 ``clk`` cycles
+  after that edge for an accepted bank word read or write, and exactly 1 cycle
+  after it for every other transfer (registers, refused bank accesses and
+  unmapped addresses).
+* ``reg_ack`` rises at the third ``reg_clk`` edge after the acknowledge.
+* The acknowledge falls at the third ``clk`` edge after the edge that raises
+  ``reg_ack``. The port is free again from the fourth ``reg_clk`` edge after
+  that.
+
+At 137 MHz and 100 MHz, ``reg_ack`` therefore rises 4 or 5 ``reg_clk`` cycles
+after the start of a register transfer and 8 or 9 after the start of a bank
+word, and the next transfer can start 5 or 6 cycles after ``reg_ack``.
 
 Address map
 -----------

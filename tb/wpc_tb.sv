@@ -263,6 +263,87 @@ module wpc_tb;
     end
   end
 
+  // HANDSHAKE TIMING
+  // Each transfer is placed on exact clock edges from the ports. Every rising edge of one clock
+  // records how many edges of the other came before it, so that each synchronizer stage falls on
+  // a known edge. Edges of the two clocks never coincide.
+  localparam int EDGE_HISTORY = 4096;
+  localparam int SERVE_REGISTER = 1;     // clk cycles from the seen request to the held response
+  localparam int SERVE_BANK = 7;
+  localparam real RESET_QUIET = 300.0;   // ns
+
+  int clk_edges = 0;
+  int reg_edges = 0;
+  int reg_edges_before [EDGE_HISTORY];
+  int clk_edges_before [EDGE_HISTORY];
+  real last_reset_edge = 0.0;
+  bit timing_known = 1'b0;
+  bit timing_busy = 1'b0;
+  bit timing_judged = 1'b0;
+  bit timing_bank = 1'b0;
+  int timing_start = 0;
+  int timing_release = 0;
+  logic timing_ack_before = 1'b0;
+  int timed_transfers = 0;
+
+  initial begin
+    for (int i = 0; i < EDGE_HISTORY; i++) begin
+      reg_edges_before[i] = 0;
+      clk_edges_before[i] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_edges++;
+    reg_edges_before[clk_edges % EDGE_HISTORY] = reg_edges;
+  end
+
+  // A reset leaves the handshake in a state that the ports do not show, so timing is judged again
+  // only after an acknowledge that comes RESET_QUIET after the last reset edge. By then both sides
+  // have settled, and that acknowledge ended a served transfer, which fixes the next start.
+  always @(posedge rst_n or negedge rst_n or posedge reg_rst_n or negedge reg_rst_n) begin
+    last_reset_edge = $realtime;
+    timing_known = 1'b0;
+    timing_busy = 1'b0;
+  end
+
+  // transfer start
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    clk_edges_before[reg_edges % EDGE_HISTORY] = clk_edges;
+    if (reg_rst_n && !timing_busy && reg_req && !timing_ack_before && clk_edges >= timing_release
+        && reg_edges >= reg_edges_before[timing_release % EDGE_HISTORY] + 4) begin
+      timing_busy = 1'b1;
+      timing_judged = timing_known;
+      timing_start = reg_edges;
+      timing_bank = reg_addr[11:8] >= 4'd1 && reg_addr[11:8] <= 4'd12;
+    end
+  end
+
+  // acknowledge edge and release of the port
+  always @(negedge reg_clk) begin
+    timing_ack_before = reg_ack;
+    if (reg_rst_n && reg_ack) begin
+      if (timing_busy && timing_judged && timing_known) begin
+        int serve;
+        int seen;
+        int expected;
+        string kind;
+        serve = timing_bank && !reg_err ? SERVE_BANK : SERVE_REGISTER;
+        kind = serve == SERVE_BANK ? "bank word" : "register";
+        seen = clk_edges_before[timing_start % EDGE_HISTORY] + 2;
+        expected = reg_edges_before[(seen + serve) % EDGE_HISTORY] + 3;
+        timed_transfers++;
+        if (reg_edges != expected)
+          fail($sformatf("%s transfer started at reg_clk edge %0d and seen at clk edge %0d: reg_ack at reg_clk edge %0d, expected %0d for a response %0d clk cycles after the request",
+                         kind, timing_start, seen, reg_edges, expected, serve));
+      end
+      timing_busy = 1'b0;
+      if (armed && $realtime - last_reset_edge > RESET_QUIET) timing_known = 1'b1;
+      timing_release = clk_edges_before[reg_edges % EDGE_HISTORY] + 3;
+    end
+  end
+
   // REGISTER PORT TRANSFERS
   task automatic scramble_port();
     logic [31:0] junk;
@@ -1945,6 +2026,11 @@ module wpc_tb;
     end
 
     repeat (4) @(negedge reg_clk);
+    $display("handshake timing: %0d transfers timed", timed_transfers);
+    if (timed_transfers == 0) begin
+      check_name = "handshake timing";
+      fail("no transfer was timed");
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
     $finish;
