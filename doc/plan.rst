@@ -292,6 +292,56 @@ register, the run tracking and the measured flags are on the ungated clock, so
 that clearing the enable in mid-sector is seen at once. The gates' test enable
 is ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+We build the tree by script to one structure for every sink, rather than
+leave the balance of gated against ungated branches to the tree builder:
+
+* Each clock port drives a ``sg13g2_buf_16`` at its pin. It feeds the root of
+  an H-tree of ``sg13g2_buf_16`` and ``sg13g2_buf_8`` (the trunk), which the
+  tree builder centres on the heads and buffers every 300 um.
+* The trunk ends at the heads. The sinks of each source (a lane's gate, the
+  alignment gate, the ungated ``clk``, ``reg_clk``) are cut band by band into
+  groups of at most 64 sinks of nearly equal size, each along its longer side.
+  A group of gated sinks hangs on a copy of its gate placed at the group's
+  centroid, so that the gate stands where a leaf buffer would. A group of
+  ungated sinks hangs on a ``sg13g2_buf_1``, the drive of the gate, in the same
+  place. The copies share the gate's enable and test enable.
+* Each macro's two clock pins form a group of their own on their lane's gate.
+* Below each head the tree builder makes a local tree with at most 8 sinks a
+  buffer (the kit's fanout limit holds on clocks too), two to four levels deep.
+
+Every clock pin, the reset synchronizers' included, is thus inside a tree of
+the same depth, and no delay buffer balances one branch against another. A
+lane has 20 to 22 gates (three of them for its macros), and the design 99 heads
+on ``clk`` and 2 on ``reg_clk``.
+
+The insertion delay at slow follows from the depth. The figures are the
+clock-tree stage's placement estimate in run 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - delay at slow (ns)
+   * - port buffer and feed to the trunk's root
+     - 0.47
+   * - trunk root and H-tree to a head
+     - 0.86 to 0.92
+   * - head (gate copy or buffer)
+     - 0.18 to 0.25
+   * - local tree to the sink
+     - 0.33 to 0.52
+   * - total, against the 3.0 ns cap
+     - 1.88 to 2.16
+
+The spread comes from the trunk's ends (0.06 ns) and the heads' loads and the
+groups' extents, about 0.3 ns in all against the 0.7 ns skew target. The
+macros come out about 0.1 ns ahead of their lanes' registers, which favours
+the read path. The tree is judged at the clock-tree stage with the project's
+clock check at slow, typical and fast in both modes.
+
 Resets
 ~~~~~~
 
@@ -406,8 +456,11 @@ cell area (691,081 um2 after synthesis) and the twelve macros
      - 1561.14
      - 3,634,334
 
-The corridors come out at 99.7 um each and the bands at 491.5 um. The design
-is flat, so no timing across levels is needed beyond the block's own sign-off.
+The corridors come out at 99.7 um each and the bands at 491.5 um. The
+floorplan takes this outline from its settings. The RTL changes after freeze
+raised the synthesized cell area to 708,861 um2 (run 11), so the starting
+utilization reads 52.5% instead of 52%. The design is flat, so no timing across
+levels is needed beyond the block's own sign-off.
 
 Room for B0
 -----------
