@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion cts groute route antenna close fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion cts groute route antenna close fix fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -145,7 +145,17 @@ $(BUILD)/close.odb: $(BUILD)/close.hash
 		&& $(OPENROAD) flow/close.tcl; },close)
 close: $(BUILD)/close.odb
 
-$(BUILD)/fill.hash: $(BUILD)/close.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
+# LAST FIXES
+# Electrical, setup and hold repair once more on the closed database's extraction, with the clock gates'
+# input nets held and the SRAM outputs buffered at their pins.
+$(BUILD)/fix.hash: $(BUILD)/close.odb flow/fix.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+	$(call stamp,ROUTING|CLOSING)
+$(BUILD)/fix.odb: $(BUILD)/fix.hash
+	$(call run_stage,{ FLOW_DB=$(BUILD)/close.odb FLOW_SPEF=$(BUILD)/parasitics/close $(OPENROAD) flow/views_spef.tcl \
+		&& $(OPENROAD) flow/fix.tcl; },fix)
+fix: $(BUILD)/fix.odb
+
+$(BUILD)/fill.hash: $(BUILD)/fix.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/final.odb: $(BUILD)/fill.hash
 	$(call run_stage,$(OPENROAD) flow/fill.tcl,fill)
@@ -319,7 +329,7 @@ $(B0)/start.odb $(B0)/parasitics/start_slow.spef $(B0)/parasitics/start_typ.spef
 	cp $(BUILD)/final.odb $(B0)/start.odb
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/start.odb FLOW_SPEF=$(B0)/parasitics/start $(OPENROAD) flow/views_spef.tcl,start_spef)
 
-$(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
+$(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
 	$(call stamp,ROUTING)
 $(B0)/final.odb: $(B0)/eco.hash
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) $(OPENROAD) flow/wpc/eco.tcl,eco)

@@ -1,14 +1,17 @@
 source [file dirname [file dirname [info script]]]/lib.tcl
 source $flow_dir/views_lib.tcl
 source $flow_dir/eco_lib.tcl
+source $flow_dir/repair_lib.tcl
 
 # B0 SETTINGS
 set sdc_func constraints/b0/wpc_func.sdc
 set eco_hold_margin 0.015
 set eco_buffer_percent 2.5
 set eco_antenna_rounds 3
-# B0 repairs to its own 0.9 ns limit with a small margin, within its cell budget.
-set eco_slew_margin 5
+# Repaired nets are estimated before they are routed again. With 5% under the 0.9 ns limit, 10 pins
+# stayed 0.01 to 0.03 ns over it after routing, and 4 SRAM outputs over 64 fF (trial on run 9).
+set eco_slew_margin 15
+set eco_cap_margin 20
 
 # START
 read_libraries
@@ -32,8 +35,11 @@ set start_places [cell_places]
 
 # REPAIR
 set held [freeze_clock_tree]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set held_nets [hold_gate_inputs]
+buffer_macro_outputs sg13g2_buf_2 51.0 slow
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+release_nets $held_nets
 release_clock_tree $held
 report_timing_summary eco_repaired
 
