@@ -11,6 +11,18 @@ set fix_macro_output_buffer sg13g2_buf_2
 # START
 read_libraries
 read_db $build/close.odb
+set start_masters [cell_masters]
+set start_connections [net_connections]
+set start_places [cell_places]
+
+# CLOCK FANOUT
+# Split before any estimate; the split nets' extraction no longer fits them and is dropped with their wires.
+foreach net [split_clock_fanout $cts_cluster_size] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 source $flow_dir/routing_layers.tcl
 set_parasitics
 estimate_parasitics -placement
@@ -20,20 +32,15 @@ read_constraints
 apply_dont_use
 report_timing_summary fix_start
 
-set start_masters [cell_masters]
-set start_connections [net_connections]
-set start_places [cell_places]
-
 # REPAIR
 set held [freeze_clock_tree]
-set held_nets [hold_gate_inputs]
+set held [free_clock_gates $held]
 buffer_macro_outputs $fix_macro_output_buffer $fix_macro_output_ff slow
 hold_back_weak_buffers
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent
 release_weak_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $close_buffer_percent
-release_nets $held_nets
 release_clock_tree $held
 report_timing_summary fix_repaired
 

@@ -1,28 +1,23 @@
 # Repair procedures of the last ECO rounds on a routed database (flow/fix.tcl, and B0).
 
-# GATE INPUTS
-# The clock gates are held with the tree, and the resizer stops (RSZ-3006) when it tries to buffer a net
-# with a held load. Their enable and test-enable nets are held as well, so repair goes round them.
-proc hold_gate_inputs {} {
+# CLOCK GATES
+# The tree is held for repair, but a held clock gate stops the resizer (RSZ-3006) when it buffers the gate's
+# enable net in front of it. The gates are let go again: they come in one size and drive held clock nets,
+# so repair can neither resize nor move them, and their enable nets can be buffered.
+proc free_clock_gates {held} {
   global cts_gate_cell
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $cts_gate_cell} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
-      $net setDoNotTouch 1
-      lappend held $net
+  set kept {}
+  set freed 0
+  foreach object $held {
+    if {![catch {$object getMaster} master] && [$master getName] eq $cts_gate_cell} {
+      $object setDoNotTouch 0
+      incr freed
+    } else {
+      lappend kept $object
     }
   }
-  puts "repair: [llength $held] clock-gate input nets held"
-  return $held
-}
-
-proc release_nets {nets} {
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
+  puts "repair: $freed clock gates freed for their enable nets"
+  return $kept
 }
 
 # MACRO OUTPUTS
@@ -50,4 +45,77 @@ proc buffer_macro_outputs {cell limit_ff corner} {
   }
   puts "repair: $count macro outputs over $limit_ff fF buffered"
   return $count
+}
+
+# CLOCK FANOUT
+# The tree builder puts no buffer at the branch points of a short local tree, so the root of a 64-sink
+# group can drive 16 leaf buffers (run 11), over the kit's fanout limit of 8. Such a driver gets copies
+# of itself, each with at most max_fanout of its loads, cut by place along the longer side. The copies
+# hang on the driver's own input, so the depth of the tree does not change.
+proc split_clock_fanout {max_fanout} {
+  set db_block [ord::get_db_block]
+  set copies 0
+  set changed {}
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![[$inst getMaster] isCoreAutoPlaceable] || [[$inst getMaster] getName] ni [clock_buffer_masters]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+    if {[llength $loads] <= $max_fanout || [llength [$net getBTerms]]} continue
+    set input [[$inst findITerm A] getNet]
+    set parts [cut_loads $loads $max_fanout]
+    lappend changed $net
+    foreach part [lrange $parts 1 end] {
+      set copy [odb::dbInst_create $db_block [$inst getMaster] [$inst getName]_split$copies]
+      set copy_net [odb::dbNet_create $db_block [$net getName]_split$copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      set sx 0.0
+      set sy 0.0
+      foreach load $part {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+      }
+      $copy setLocation [ord::microns_to_dbu [expr {$sx / [llength $part]}]] [ord::microns_to_dbu [expr {$sy / [llength $part]}]]
+      $copy setPlacementStatus PLACED
+      lappend changed $copy_net
+      incr copies
+    }
+  }
+  global_connect
+  puts "repair: $copies clock buffer copies split drivers over a fanout of $max_fanout"
+  return $changed
+}
+
+proc clock_buffer_masters {} {
+  global cts_buffers cts_root_buffer
+  return [lsort -unique [concat $cts_buffers $cts_root_buffer]]
+}
+
+proc cut_loads {loads limit} {
+  set count [llength $loads]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set split [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [cut_loads [lrange $sorted 0 [expr {$split - 1}]] $limit] \
+                 [cut_loads [lrange $sorted $split end] $limit]]
 }

@@ -35,11 +35,10 @@ set start_places [cell_places]
 
 # REPAIR
 set held [freeze_clock_tree]
-set held_nets [hold_gate_inputs]
+set held [free_clock_gates $held]
 buffer_macro_outputs sg13g2_buf_2 51.0 slow
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-release_nets $held_nets
 release_clock_tree $held
 report_timing_summary eco_repaired
 
