@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion cts groute route antenna close fix fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion cts groute route antenna close fix trim fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -155,7 +155,15 @@ $(BUILD)/fix.odb: $(BUILD)/fix.hash
 		&& $(OPENROAD) flow/fix.tcl; },fix)
 fix: $(BUILD)/fix.odb
 
-$(BUILD)/fill.hash: $(BUILD)/fix.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
+# The last setup misses are repaired once more on the fixed database's extraction.
+$(BUILD)/trim.hash: $(BUILD)/fix.odb flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+	$(call stamp,ROUTING|CLOSING)
+$(BUILD)/trim.odb: $(BUILD)/trim.hash
+	$(call run_stage,{ FLOW_DB=$(BUILD)/fix.odb FLOW_SPEF=$(BUILD)/parasitics/fix $(OPENROAD) flow/views_spef.tcl \
+		&& $(OPENROAD) flow/trim.tcl; },trim)
+trim: $(BUILD)/trim.odb
+
+$(BUILD)/fill.hash: $(BUILD)/trim.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/final.odb: $(BUILD)/fill.hash
 	$(call run_stage,$(OPENROAD) flow/fill.tcl,fill)
@@ -191,6 +199,9 @@ CHECK_DB := $(BUILD)/$(CHECK_STAGE).odb
 CHECKS := build/checks
 CLOCK_SPEF ?=
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+# The layout that sign-off reads is the build folder; SIGNOFF_RECORD=--record writes runs/signoff.csv.
+SIGNOFF_LAYOUT := -D layout=$(notdir $(BUILD))
+SIGNOFF_RECORD ?=
 SIGNOFF_JOBS ?= $(NUM)
 
 .PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad check-clock check-clock-bad \
@@ -269,7 +280,7 @@ signoff-early: $(BUILD)/place.odb
 # The whole sign-off: every stage from a clean checkout to GDS, the command and the own checks.
 signoff: $(BUILD)/final.gds
 	scripts/run_checks.sh "sign-off" \
-		"signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)" \
+		"signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS)" \
 		"$(MAKE) check-fourstate check-fourstate-netlist" \
 		"$(MAKE) check-macro-resets" \
 		"$(MAKE) check-scan" \
@@ -362,7 +373,7 @@ eco-report-bad: $(B0)/final.odb $(ECO_FIGURES)
 # The own checks read the B0 database directly: with BUILD=build/b0, make would take it for an A0 stage.
 signoff-b0: $(B0)/final.gds
 	scripts/run_checks.sh "B0 sign-off" \
-		"signoff run signoff/wpc_b0.toml -j $(SIGNOFF_JOBS)" \
+		"signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS)" \
 		"$(MAKE) eco-report" \
 		"$(MAKE) eco-report-bad" \
 		"$(OPENROAD_PYTHON) scripts/check_hold_cells.py --db $(B0)/final.odb" \

@@ -119,3 +119,28 @@ proc cut_loads {loads limit} {
   return [concat [cut_loads [lrange $sorted 0 [expr {$split - 1}]] $limit] \
                  [cut_loads [lrange $sorted $split end] $limit]]
 }
+
+# FAILING PATHS
+# The data nets of the paths with less than margin of setup slack lose their wires, clock nets aside.
+proc unroute_failing_paths {count margin} {
+  set db_block [ord::get_db_block]
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+      dict set nets [$db_net getName] $db_net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "repair: $destroyed nets of paths under $margin ns of setup slack unrouted"
+  return [dict values $nets]
+}

@@ -9,3 +9,14 @@ uncertainty_ns = [0.06, 0.22]  # hold at slow and fast, setup
 # CORE TRANSITION
 # max_slew_ns stays at the A0 value of 1.2 here, since an included file can't set it again.
 # The B0 constraints set 0.9 on the design, and the electrical check holds every net to it.
+
+# ECO BUDGET
+# At most 3% of the A0 instances added and 2% moved. A0 (run 11) holds 65,440 instances without fill,
+# so the budgets are 1,963 added and 1,308 moved.
+[[goal]]
+figure = "cells_added"
+max = 1963
+
+[[goal]]
+figure = "cells_moved"
+max = 1308

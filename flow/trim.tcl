@@ -1,0 +1,42 @@
+source [file dirname [info script]]/lib.tcl
+source $flow_dir/views_lib.tcl
+source $flow_dir/eco_lib.tcl
+source $flow_dir/repair_lib.tcl
+
+# START
+read_libraries
+read_db $build/fix.odb
+set start_masters [cell_masters]
+set start_connections [net_connections]
+set start_places [cell_places]
+
+# FAILING PATHS
+# On a fully routed database the resizer estimates changed nets from global routes and stops (RSZ-0074),
+# so the nets of the failing paths lose their wires first; they keep their extraction until repair
+# changes them, and are routed again below.
+source $flow_dir/routing_layers.tcl
+set_parasitics
+read_parasitics $build/parasitics/fix $corners
+set ::clock_tree_built 1
+read_constraints
+apply_dont_use
+report_timing_summary trim_start
+set unrouted [unroute_failing_paths 200 $close_setup_margin]
+
+estimate_parasitics -placement
+read_parasitics $build/parasitics/fix $corners
+
+# REPAIR
+set held [freeze_clock_tree]
+set held [free_clock_gates $held]
+repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $close_buffer_percent
+release_clock_tree $held
+report_timing_summary trim_repaired
+
+# ROUTING
+legalize $start_masters
+unroute_changed $start_masters $start_connections $start_places
+route_changed trim
+repair_eco_antennas 3 trim
+save_stage trim
