@@ -37,7 +37,20 @@ set start_places [cell_places]
 set held [freeze_clock_tree]
 set held [free_clock_gates $held]
 buffer_macro_outputs sg13g2_buf_2 51.0 slow
+# As in A0, repair builds no fanout tree from the weakest buffers or the delay cells: a first trial
+# hung a coefficient broadcast on sg13g2_buf_2 and lost 0.73 ns of setup on it.
+hold_back_weak_buffers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Setup that the transition repair costs is won back on the failing paths only, estimated afresh: on a
+# fully routed database the resizer builds from global routes and stops (RSZ-0074).
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  unroute_failing_paths 200 0.0
+  estimate_parasitics -placement
+  read_parasitics $build/parasitics/start $corners
+  repair_timing -setup -max_buffer_percent $eco_buffer_percent -skip_pin_swap
+}
+release_weak_buffers
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 release_clock_tree $held
 report_timing_summary eco_repaired
