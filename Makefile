@@ -342,8 +342,17 @@ $(B0)/start.odb $(B0)/parasitics/start_slow.spef $(B0)/parasitics/start_typ.spef
 
 $(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
 	$(call stamp,ROUTING)
-$(B0)/final.odb: $(B0)/eco.hash
+$(B0)/eco.odb: $(B0)/eco.hash
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) $(OPENROAD) flow/wpc/eco.tcl,eco)
+
+# The ECO's routed result is trimmed like A0: setup that its transition repair cost on long nets, seen
+# only once they are routed (run 12), is repaired on its own extraction.
+$(B0)/trim.hash: $(B0)/eco.odb flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
+	$(call stamp,ROUTING|CLOSING)
+$(B0)/final.odb: $(B0)/trim.hash
+	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/eco.odb FLOW_SPEF=$(B0)/parasitics/eco $(OPENROAD) flow/views_spef.tcl \
+		&& FLOW_BUILD=$(B0) FLOW_TRIM_FROM=eco FLOW_TRIM_TO=final FLOW_TRIM_FILL=1 FLOW_SDC_FUNC=constraints/b0/wpc_func.sdc \
+		$(OPENROAD) flow/trim.tcl,trim)
 
 $(B0)/parasitics/final_slow.spef $(B0)/parasitics/final_typ.spef $(B0)/parasitics/final_fast.spef &: $(B0)/final.odb flow/views_spef.tcl
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/final.odb FLOW_SPEF=$(B0)/parasitics/final $(OPENROAD) flow/views_spef.tcl,final_spef)

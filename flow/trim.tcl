@@ -4,8 +4,15 @@ source $flow_dir/eco_lib.tcl
 source $flow_dir/repair_lib.tcl
 
 # START
+# A0 trims the fixed database; B0 trims its ECO's result with its own constraints, and fills it again.
+set trim_from [expr {[info exists ::env(FLOW_TRIM_FROM)] ? $::env(FLOW_TRIM_FROM) : "fix"}]
+set trim_to [expr {[info exists ::env(FLOW_TRIM_TO)] ? $::env(FLOW_TRIM_TO) : "trim"}]
+if {[info exists ::env(FLOW_SDC_FUNC)]} {
+  set sdc_func $::env(FLOW_SDC_FUNC)
+}
 read_libraries
-read_db $build/fix.odb
+read_db $build/$trim_from.odb
+remove_fillers
 set start_masters [cell_masters]
 set start_connections [net_connections]
 set start_places [cell_places]
@@ -16,7 +23,7 @@ set start_places [cell_places]
 # changes them, and are routed again below.
 source $flow_dir/routing_layers.tcl
 set_parasitics
-read_parasitics $build/parasitics/fix $corners
+read_parasitics $build/parasitics/$trim_from $corners
 set ::clock_tree_built 1
 read_constraints
 apply_dont_use
@@ -24,7 +31,7 @@ report_timing_summary trim_start
 set unrouted [unroute_failing_paths 200 $close_setup_margin]
 
 estimate_parasitics -placement
-read_parasitics $build/parasitics/fix $corners
+read_parasitics $build/parasitics/$trim_from $corners
 
 # REPAIR
 set held [freeze_clock_tree]
@@ -39,4 +46,9 @@ legalize $start_masters
 unroute_changed $start_masters $start_connections $start_places
 route_changed trim
 repair_eco_antennas 3 trim
-save_stage trim
+if {[info exists ::env(FLOW_TRIM_FILL)]} {
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+}
+save_stage $trim_to

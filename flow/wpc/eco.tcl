@@ -67,5 +67,5 @@ repair_eco_antennas $eco_antenna_rounds eco
 filler_placement $filler_cells
 global_connect
 check_placement
-write_db $build/final.odb
-write_verilog $build/final.v
+write_db $build/eco.odb
+write_verilog $build/eco.v
