@@ -72,35 +72,46 @@ The ECO round
 
 ``flow/wpc/eco.tcl`` runs on ``build/b0/start.odb`` in one OpenROAD session:
 
-* read the database with the parasitics extracted from it at slow and fast
-  (``flow/views_spef.tcl``, the kit's rules, capacitance scaled by 1.12 and
-  0.88 as in sign-off) and the B0 functional constraints with ``scan_en`` and
-  ``test_mode`` free, so that shift paths are repaired too
-* remove the fill, and record every cell's master, place and the pins of
-  every net
-* mark the clock nets and the cells that drive them as untouchable
-* ``repair_design`` for the 0.9 ns transition limit, then
-  ``repair_timing -hold`` with a 15 ps margin and at most 2.5% of the
+* remove the fill, read the database with the parasitics extracted from it at
+  slow, typical and fast (``flow/views_spef.tcl``, the kit's rules,
+  capacitance scaled by 1.12 and 0.88 as in sign-off) and the B0 functional
+  constraints with ``scan_en`` and ``test_mode`` free, so that shift paths are
+  repaired too
+* record every cell's master, place and the pins of every net
+* hold the clock nets and the cells that drive them, except the clock gates,
+  whose enable nets may need buffers (they come in one size and drive held
+  nets)
+* buffer any SRAM output that loads over 51 fF at its pin
+* ``repair_design`` to 15% under the 0.9 ns transition limit and 20% under
+  capacitance limits, without the weakest buffers and the delay cells
+* if setup fails, unroute the failing paths' nets and repair setup on their
+  placement estimate
+* ``repair_timing -hold`` with a 15 ps margin and at most 2.5% of the
   instances as buffers
 * lock every cell that kept its master and legalize, so that only new and
   resized cells move
 * destroy the wires of every net whose pins changed or whose cells were
   resized or moved, route the block globally and the open nets in detail
 * repair antennas, with another legalization and detailed route, for up to
-  three rounds
-* place the fill, connect the supplies, and write ``build/b0/final.odb``
+  three rounds, and write ``build/b0/eco.odb``
+
+Nets that the round repaired are estimated before they are routed, and a long
+one can read far better than it routes. The ECO's result is therefore trimmed
+as A0 is (``flow/trim.tcl`` with the B0 constraints): it is extracted, the nets
+of the paths under 20 ps of setup slack lose their wires, setup and hold are
+repaired on the extraction, and the changed nets are routed again before the
+fill is placed and ``build/b0/final.odb`` is written.
 
 A fresh session holds no global routes, so ``global_route -start_incremental``
-and ``-end_incremental`` sent all 2,833 changed nets of a trial (on a copy of
-the routed A0 database before antenna repair) through the congestion loop of
-the global router, which had not ended after 40 minutes. A whole global route
-of the block takes about a minute and leaves the wires of unchanged nets as
-they are, so the script uses that.
+and ``-end_incremental`` sent all 2,833 changed nets of a trial through the
+congestion loop of the global router, which had not ended after 40 minutes. A
+whole global route of the block takes about a minute and leaves the wires of
+unchanged nets as they are, so the script uses that.
 
-``make b0`` copies the A0 database, extracts it, runs the round, extracts the
-result, writes the GDS and runs ``scripts/eco_report.py``. We keep the copy
-beside the result, so that ``[frozen]`` compares with exactly what the round
-read.
+``make b0`` copies the A0 database, extracts it, runs the round and the trim,
+extracts the result, writes the GDS and runs ``scripts/eco_report.py``. We
+keep the copy beside the result, so that ``[frozen]`` compares with exactly
+what the round read.
 
 Checks
 ------
@@ -109,108 +120,21 @@ Checks
   at 60 ps and 0.9 ns in both modes at slow and fast, layout and decks.
 * ``scripts/eco_report.py`` compares the final database with the start. It
   counts added, removed, resized and moved cells (fill left out, diodes
-  counted as added), fails when more than 3% are added or 2% moved, or when a
-  macro changed, and prints the hold and transition figures before and after
+  counted as added), fails when more than 3% are added or 2% moved, when a
+  macro moved or turned, or when delay cells take 8% of the standard-cell area
+  or more, and prints the setup, hold and transition figures before and after
   the ECO from ``flow/eco.tcl``, which times each database one mode and corner
   per session as sign-off does. ``make eco-report-bad`` runs it with both
   limits at 0 and expects it to fail.
+* ``signoff/wpc_b0.limits.toml`` holds the budgets as goals on sign-off's
+  frozen figures: at most 1,963 cells added and 1,308 moved, 3% and 2% of
+  A0's 65,440 instances without fill (run 11).
 * ``scripts/check_hold_cells.py`` on ``build/b0/final.odb`` holds the hold
   buffers, those of the ECO included, under 8% of the cell area.
 
 Runs
 ----
 
-We ran the ECO once, through the B0 make rules at 4 threads, on the routed A0
-database of commit 10f02c7 (run 4, 61,289 cells without fill), the one that
-run 5 signed off. It stopped in detailed routing, so B0 has no database yet.
-
-Before the round, ``flow/eco.tcl`` timed the A0 database with extracted
-parasitics at the A0 and at the B0 limits. The table is for the functional
-mode. The shift mode gives the same hold and transition figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - A0 limits, slow
-     - A0 limits, fast
-     - B0 limits, slow
-     - B0 limits, fast
-   * - setup WNS (ns)
-     - -14.458
-     - +0.225
-     - -14.458
-     - +0.225
-   * - hold WNS (ns)
-     - -0.347
-     - -0.288
-     - -0.367
-     - -0.308
-   * - hold violations (endpoints)
-     - 22
-     - 99
-     - 29
-     - 111
-   * - transition violations (pins)
-     - 4,638
-     - 629
-     - 5,898
-     - 1,061
-   * - capacitance violations (pins)
-     - 286
-     - 130
-     - 286
-     - 130
-
-They agree with run 5, whose sign-off read -14.338 ns at slow. The flow
-of that commit estimated wires at a small part of their extracted load, so it
-left drivers such as that of ``g_lane[0].u_lane/read_addr[1]``, an
-``sg13g2_o21ai_1`` with 0.48 pF of extracted wire to three macros, at 9.9 ns
-of transition. Run 6 replaces the estimate (see the record "Run 6: the flow
-with extraction-correlated wire RC").
-
-The round on that database did this before it stopped::
-
-   [INFO RSZ-0034] Found 1214 slew violations.
-   [INFO RSZ-0039] Resized 906 instances.
-   [INFO RSZ-0038] Inserted 84 buffers in 1234 nets.
-   [INFO RSZ-0032] Inserted 231 hold buffers.
-   eco_repaired slow: setup WNS -11.600 TNS -5263.21, hold WNS 0.152 TNS 0.00 ns
-   eco_repaired fast: setup WNS 1.052 TNS 0.00, hold WNS 0.016 TNS 0.00 ns
-   eco: 3017 nets changed, 2702 of them had wires
-
-That is 315 cells added (0.51%) and 906 resized (1.48%), within the limits,
-but the setup figure shows that no ECO within 3% can close this database.
-Detailed routing then crashed (segmentation fault) in its connectivity check
-on ``clk`` and ``reg_clk``, whose A0 wires do not reach all their pins::
-
-   Error: clk 1 pin not visited #guides = 21
-   Error: reg_clk 2 pin not visited #guides = 13
-   Error: checkConnectivity break, net clk
-
-These are the two open clock port nets that run 5 found in A0 (see the record
-"Run 5: first sign-off of the routed A0 database"). The script does not
-reroute nets that it did not change, so it needs a start without opens.
-
-``scripts/eco_report.py`` was checked on the antenna stage of run 4, which
-added 80 diodes to the routed database (``route.odb`` against ``final.odb``).
-It passes at the limits and fails with both at 0::
-
-   eco_report FAIL: 80 cells added, 0.13% of 61289 (limit 0%)
-
-Margins
--------
-
-A0 repairs hold with a 30 ps margin over its 40 ps uncertainty, so a path that
-the flow repaired carries 70 ps at the flow's estimate, and B0 needs new
-buffers only where the extracted wires take more than 10 ps of it. Hold binds
-at fast, where even the run 4 database had 0.225 ns of setup slack with
-extracted wires, and the 231 hold buffers of the run above are 0.4% of the
-instances. The transition limit moves the most
-cells, since every net between 0.9 and 1.2 ns needs a larger driver or a
-buffer.
-
-This holds only once A0 closes at extracted parasitics, which the database of
-run 4 does not. B0 waits for an A0 database that passes sign-off at its own
-limits, with ``clk`` and ``reg_clk`` routed whole. ``make b0`` then repeats
-the round unchanged.
+The record "Run 12: B0 ECO on run 11's A0" holds the figures before and after
+the ECO at every corner and mode. An earlier trial on the routed A0 database
+of run 4 stopped in detailed routing on that database's open clock port nets.

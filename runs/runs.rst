@@ -107,3 +107,21 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 
      - 
      - :doc:`run10_collision_or`
+   * - 11
+     - 8522fe8, a374fd0, 72e224a
+     - sign-off of the routed database (clean build): SIGNOFF PASS
+     - +0.028 / 0 (sign-off)
+     - +0.035 (fast, sign-off)
+     - 0
+     - 0 (router), clean (KLayout)
+     - 65,435 / 1,021,551
+     - :doc:`run11_designed_clock`
+   * - 12
+     - 343bcdd
+     - B0 ECO on run 11, figures per corner
+     - +0.025 / 0 (flow, B0 limits)
+     - +0.029 (fast, 60 ps, flow)
+     - 0
+     - 
+     - 38 added, 20 moved
+     - :doc:`run12_b0_eco`

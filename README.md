@@ -5,7 +5,7 @@ SoC. During measurement sectors it fits a per-pattern readback model by LMS
 from four equalized samples and four detector decisions per cycle, and keeps
 per-pattern error statistics, so that firmware can set write precompensation
 per bit pattern. It is one flat block in IHP SG13G2 with twelve two-port
-256x32 SRAMs, at 137 MHz (7.30 ns) at the slow corner, about 46,000 cells at
+256x32 SRAMs, at 137 MHz (7.30 ns) at the slow corner, about 50,000 synthesized cells at
 DERIV_TAPS 3.
 
 ![routed A0 block: macros grey, band A blue, band B orange](runs/final.png)
@@ -18,49 +18,47 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Not signed off.** A0 was built from an empty folder at 14afb96 and signed
-off whole on its routed database (run 9): routing, LVS and parasitics are
-clean, DRC is clean and 20 checks pass, but setup (-0.740 ns), hold on scan paths
-(-0.368 ns), 48 slew and 7 capacitance pins, port-register skew and one
-clock pin's slew stay open, and the project's clock check fails on insertion
-delay and skew. The whole run was taken before the closing round, which
-repairs setup and hold on the routed database's extraction. Sign-off's
-timing checks on the closed database read setup -0.679 ns with every hold
-check met and 6 slew pins left. The RTL change
-after it (a589ed7) brings placed setup within 5% of the period (run 10) and
-has not been routed yet. B0 has not been built on this A0. Every open item
-stands in [signoff/pending](signoff/pending) with its figure.
+**A0 is signed off.** The A0 layout of run 11 (build folder `build/a0r7`;
+flow of 8522fe8 to the closing round, a374fd0 for the fix round, 72e224a for
+the trim round) gave `SIGNOFF PASS wpc: 29 passed` from `signoff run
+signoff/wpc.toml --record` at 343bcdd, and every own check passes on it (four-state, macro-pin
+resets, scan shift through all nine chains, clock insertion and skew, hold
+cells, TopMetal2). `runs/signoff.csv` holds that run's figures.
 
-| target | limit | measured | commit, run |
-|---|---|---|---|
-| throughput | 547.9 Msample/s | 547.95 Msample/s (bench, RTL and netlist) | 14afb96, run 9 |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | -0.740 ns, 163 endpoints (sign-off); -0.679 ns, 86 endpoints after the closing round (sign-off timing) | 14afb96, run 9 |
-| placed setup WNS, slow | >= -0.37 ns | -0.367 ns (flow, ideal clocks) | a589ed7, run 10 |
-| hold, 40 ps uncertainty | >= 0 | -0.368 ns slow, -0.264 ns fast on scan paths (sign-off); met at every corner after the closing round (sign-off timing) | 14afb96, run 9 |
-| recovery, output setup | >= 0 | met (sign-off) | 14afb96, run 9 |
-| max transition, core | 1.2 ns | 48 pins over at slow, worst 1.687 ns; 6 pins, worst 1.319 ns after the closing round | 14afb96, run 9 |
-| capacitance, fanout | Liberty | 7 SRAM A_DOUT pins over 64 fF (worst 83.9); one fanout of 16 at the reg_clk root | 14afb96, run 9 |
-| insertion delay | <= 3.0 ns | 3.261 ns slow (own check) | 14afb96, run 9 |
-| skew | <= 0.7 ns | 1.098 ns slow, gated against ungated tree (own check) | 14afb96, run 9 |
-| port registers from the clk mean | <= 0.5 ns | 0.691 ns, 0.701 ns after the closing round (sign-off) | 14afb96, run 9 |
-| clock-pin slew, typical | <= 150 ps | 342 ps at one pin (sign-off) | 14afb96, run 9 |
-| hold buffers | < 8% of cell area | 1.28% | 14afb96, run 9 |
-| static IR drop | <= 3% per rail | 0.08% VDD, 0.07% VSS (sign-off) | 14afb96, run 9 |
-| global-route overflow | 0 | 0 | 14afb96, run 9 |
-| detailed-route violations | 0 | 0 | 14afb96, run 9 |
-| LVS, routing, parasitics | clean | clean (sign-off) | 14afb96, run 9 |
-| DRC | clean | clean, every deck but density (sign-off, 75 minutes) | 14afb96, run 9 |
-| power on the workload | | 28.55 mW at typical (sum of sign-off's power table) | 14afb96, run 9 |
-| cells (DERIV_TAPS 3) | plan 32,000, ceiling 64,000 | 45,858 (no buffers or ties) | ad1a9fd, run 3 |
-| bench, coverage, gate-level simulation, equivalence | pass | pass | 14afb96, run 9 |
-| mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 95% (19 of 20) | a589ed7, pending |
-| B0 hold 60 ps, transition 0.9 ns | >= 0, 0.9 ns | not built | |
+**B0 is built but not yet signed off at this commit.** The ECO of run 12 on
+that A0 passes its own report (38 cells added, 20 moved) and its per-corner
+timing in the flow meets setup, hold at 60 ps and the 0.9 ns transition limit
+at every corner and mode; `signoff run signoff/wpc_b0.toml` had not finished
+when this commit was made, so the B0 column gives the flow's figures. The
+hand-off views of both revisions are built by `make views` and are not
+committed.
 
-The outline was fixed at RTL freeze at die 2328.00 x 1561.14 um
-(3,634,334 um2), core 2307.84 x 1538.46 um. The floorplan still derives it
-from the synthesized area, so the RTL changes after freeze grew run 9's die
-to 2336.16 x 1564.92 um (3,655,900 um2, +0.6%); fixing it in the settings is
-open.
+| target | limit | A0 measured | B0 measured | commit, run |
+|---|---|---|---|---|
+| throughput | 547.9 Msample/s | 547.95 Msample/s (bench, RTL and netlist) | | 343bcdd, run 11 |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.028 ns (sign-off) | +0.025 ns (flow, per corner) | 343bcdd, runs 11 and 12 |
+| hold WNS, 40 ps (A0) and 60 ps (B0) uncertainty | >= 0 | +0.035 ns fast, +0.064 typical, +0.109 slow (sign-off) | +0.029 ns fast (flow) | 343bcdd, runs 11 and 12 |
+| max transition, core | 1.2 ns (A0), 0.9 ns (B0) | met (sign-off) | met, 4 pins at 0.96 ns before the ECO (flow) | 343bcdd, runs 11 and 12 |
+| capacitance, fanout (8, clocks too) | Liberty, SDC | met (sign-off) | capacitance met (flow) | 343bcdd, runs 11 and 12 |
+| clock insertion delay | <= 3.0 ns | 2.518 ns slow, latest sink (own check, extracted); 2.191 ns mean (sign-off) | frozen tree | 343bcdd, run 11 |
+| clock skew | <= 0.7 ns | 0.507 ns slow, 0.322 typical, 0.224 fast (own check) | frozen tree | 343bcdd, run 11 |
+| clock-pin slew, typical; port registers from the clk mean | <= 150 ps; <= 0.5 ns | 61 ps; 0.199 ns (sign-off) | frozen tree | 343bcdd, run 11 |
+| hold cells | < 8% of cell area | 0.80% (own check) | 0.81% (ECO report) | 343bcdd, runs 11 and 12 |
+| static IR drop | <= 3% per rail | 0.10% VDD, 0.15% VSS (sign-off) | | 343bcdd, run 11 |
+| power on the workload | | 29.98 mW at typical, 14.23 mW of it in the clock network (sign-off) | | 343bcdd, run 11 |
+| DRC | clean | clean, every deck but density (sign-off, 80 minutes) | | 343bcdd, run 11 |
+| LVS, routing, antenna, parasitics | clean | clean, 0 router violations (sign-off) | | 343bcdd, run 11 |
+| equivalence, gate-level simulation, RTL | pass | pass (sign-off) | | 343bcdd, run 11 |
+| mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) (sign-off) | | 343bcdd, run 11 |
+| scan shift, nine chains | pass | pass, 5,436 flops (own check) | | 343bcdd, run 11 |
+| TopMetal2 free, macro-pin resets | pass | pass (own checks) | | 343bcdd, run 11 |
+| outline | die 2328.00 x 1561.14 um | as declared (sign-off goals) | frozen | 343bcdd, run 11 |
+| cells added, moved by the ECO | <= 1,963, <= 1,308 | | 38 added, 20 moved, 25 resized (ECO report) | 343bcdd, run 12 |
+| cells (DERIV_TAPS 3) | plan 32,000, ceiling 64,000 | 47,298 logic cells of 50,331 synthesized; 65,435 placed (sign-off) | | 343bcdd, run 11 |
+
+The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
+die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
+the floorplan at 52.5% utilization instead of 52%.
 
 ## Tools
 
@@ -73,9 +71,10 @@ only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (26 minutes on 15 cores at dd85040): model tests, bench, coverage and mutants, four-state check, the flow through placement, floorplan and macro-reset checks, early sign-off |
-| `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close` is the repair round on the routed database's extraction |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/wpc.toml` and the project's own checks |
+| `make ci` | the landing checks: model tests, bench, coverage, mutants and the four-state check beside the flow through placement, floorplan and macro-reset checks and early sign-off (30 minutes at 44c5e25 with other runs on the machine; the flow to placement alone took 23 minutes in run 11) |
+| `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close`, `fix` and `trim` are the repair rounds on the routed database's extraction |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/wpc.toml` and the project's own checks, then B0 and the views of both revisions (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
+| `make b0`, `make signoff-b0`, `make views` | the B0 ECO on the A0 database, its sign-off with the ECO report, and the hand-off views of both revisions in `build/views/` |
 | `make cases` | regenerates the bench cases from the reference model |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
