@@ -13,8 +13,10 @@ Views
 -----
 
 ``make views`` writes both revisions, ``make views-a0`` and ``make views-b0``
-one each. A0 is written from ``build/wpc/final.odb`` and B0 from
-``build/b0/final.odb``.
+one each. A0 is written from ``build/wpc/final.odb`` (the trimmed, filled A0
+database) and B0 from ``build/b0/final.odb`` (the ECO's result, trimmed and
+filled). Each timing model is written in a session with only its corner's
+Liberty and SPEF loaded, from the functional SDC of its revision.
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +81,41 @@ The two clocks are asynchronous. Every crossing is inside the block (a
 four-phase handshake through two-flop synchronizers), so the SoC has no path
 between them to time.
 
-The clock tree of ``clk`` crosses the block from the south-east corner to
-twelve macros. Its insertion delay is budgeted at 3.0 ns at most, with at most
-0.7 ns of skew. The readback inputs are registered at the first ``clk`` edge,
-so the read channel's launch flops must be balanced against the block's
-insertion delay: the channel clocks them from the same root with about the
-block's latency, and its clock generator sits at the south-east corner next
-to the clock pin.
+The clock tree of ``clk`` starts at a buffer beside the pin and reaches every
+register and macro through an H-tree trunk and about a hundred local heads
+(see the specification, Clock tree). It is the same in both revisions, since
+B0 freezes it. Sign-off's figures on the A0 layout (run 11), with extracted
+wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - mean insertion delay of ``clk`` at the registers
+     - 2.19 ns
+     - 1.44 ns
+     - 1.00 ns
+   * - latest ``clk`` sink
+     - 2.52 ns
+     - 1.65 ns
+     - 1.15 ns
+   * - spread of ``clk`` sinks
+     - 0.51 ns
+     - 0.32 ns
+     - 0.22 ns
+   * - mean insertion delay of ``reg_clk``
+     - 1.07 ns
+     - 0.69 ns
+     - 0.48 ns
+
+The readback inputs are registered at the first ``clk`` edge, so the read
+channel's launch flops must be balanced against the mean insertion delay of
+``clk``: the channel clocks them from the same root with about that latency,
+and its clock generator sits at the south-east corner next to the clock pin.
+The port registers are within 0.2 ns of the mean.
 
 Port budgets
 ------------
@@ -191,26 +221,31 @@ reset synchronizers so that the tester controls the resets. In function both
 are held at 0. The SDC of each mode (``func``, ``shift``) holds them at those
 values.
 
-Not signed off yet
-------------------
+Revisions
+---------
 
-Neither revision is signed off, and every figure that the SoC needs from the
-layout is pending:
+.. list-table::
+   :header-rows: 1
 
-* A0 does not yet meet its own limits. The routed database of run 4 has a
-  setup WNS of -14.46 ns at slow with extracted wires, 4,638 pins over the
-  1.2 ns transition limit, a hold WNS of -0.35 ns and two open clock port
-  nets (see :doc:`eco` and the record "Run 5: first sign-off of the routed A0
-  database"). The views in ``build/views/a0/`` were written from that
-  database and serve only to check the view flow.
-* The slow model of that database gives ``clk`` a clock tree path of 2.07 to
-  3.20 ns with extracted wires, against
-  the 3.0 ns budget. Insertion delay and skew are pending the closed A0.
-* B0 has no database yet, so ``build/views/b0/`` is empty. Its ECO stopped on
-  the open ``clk`` and ``reg_clk`` wires of A0.
-* Power, IR drop, DRC and LVS of the final databases of both revisions are
-  pending.
+   * - item
+     - A0
+     - B0
+   * - sign-off
+     - SIGNOFF PASS (run 11)
+     - built (run 12); see the README for the state of its sign-off
+   * - hold uncertainty, core transition
+     - 40 ps, 1.2 ns
+     - 60 ps, 0.9 ns
+   * - setup and hold slack at the block's limits
+     - +0.028 ns slow, +0.035 ns fast
+     - +0.025 ns slow, +0.029 ns fast (flow, per corner)
+   * - static IR drop inside the block
+     - 0.15% of 1.2 V, every TopMetal1 strap held at the supply
+     - same grid
+   * - power on the bench workload, typical
+     - 29.98 mW
+     - not measured (the ECO added 38 cells to 65,447)
 
-Until sign-off passes, the port budgets and the pin, supply and macro
-positions above are the ones that the views will carry, and the timing
-numbers of the models are not to be used for closure at the SoC.
+The IR drop is the block's own share, with sign-off's default sources (every
+TopMetal1 strap at the supply); the SoC's grid adds its drop on top. Pins, their sides and layers,
+the supply straps and the macros are the same in both revisions.
