@@ -467,11 +467,10 @@ Room for B0
 
 B0 adds hold cells for 60 ps of hold uncertainty and repairs core transitions
 to 0.9 ns on the routed A0 database, with the clock tree and macros frozen. A0
-leaves the room for it. The bands are about 35% full of cells
+leaves the room for it. The bands are about 36% full of cells
 (``reports/regions.rpt``), so delay cells fit beside the macro pins and the
-flops they protect, and the hold cells of A0 take 2.0% of the cell area
-against the 8% budget. The 3% limit on added cells allows about 1,800 cells.
-A0's worst hold slack at fast is +34 ps at 40 ps of uncertainty in the flow's
-estimate (run 4), so the 20 ps that B0 adds still leaves the worst path
-positive before extraction, and the added-cell budget covers the paths that
-extraction moves.
+flops they protect, and the hold cells of A0 take 0.80% of the cell area
+against the 8% budget (run 11). The 3% limit on added cells allows 1,963
+cells. A0's repair rounds aim 30 ps over its hold uncertainty and 25% under
+its 1.2 ns transition limit, so on run 11 the B0 limits found no hold miss at
+any corner and mode and 4 transition pins at 0.96 ns (run 12).
