@@ -81,3 +81,78 @@ extraction, routed again and filled::
 
    trim_start slow: setup WNS -0.330 TNS -1.25, hold WNS 0.088 TNS 0.00 ns
    trim_repaired slow: setup WNS 0.027 TNS 0.00, hold WNS 0.126 TNS 0.00 ns
+
+After the ECO
+-------------
+
+The trimmed B0 database at the B0 limits, one mode and corner per session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - hold misses
+     - transition misses
+     - capacitance misses
+   * - func slow
+     - +0.025
+     - +0.126
+     - 0
+     - 0
+     - 0
+   * - func typical
+     - +2.679
+     - +0.073
+     - 0
+     - 0
+     - 0
+   * - func fast
+     - +3.560
+     - +0.029
+     - 0
+     - 0
+     - 0
+   * - shift slow
+     - +31.729
+     - +0.126
+     - 0
+     - 0
+     - 0
+   * - shift typical
+     - +32.978
+     - +0.073
+     - 0
+     - 0
+     - 0
+   * - shift fast
+     - +33.681
+     - +0.029
+     - 0
+     - 0
+     - 0
+
+``scripts/eco_report.py`` (``build/b0/reports/eco.rpt``)::
+
+   cells        count    share    limit
+   start        65447
+   added           38    0.06%    3.00%
+   removed          0    0.00%
+   resized         25    0.04%
+   moved           20    0.03%    2.00%
+   macros          12 kept, 0 moved, turned or removed
+   hold cells     506    0.81%    8.00% of 1022291 um2 standard-cell area
+   added by cell: 11 sg13g2_antennanp, 6 sg13g2_buf_16, 6 sg13g2_dlygate4sd3_1,
+   5 sg13g2_buf_4, 5 sg13g2_buf_8, 4 sg13g2_buf_1, ...
+   eco_report PASS: build/b0/final.odb against build/b0/start.odb
+
+With both budgets at 0 it fails, as it must::
+
+   eco_report FAIL: 38 cells added, 0.06% of 65447 (limit 0%)
+   eco_report FAIL: 20 cells moved, 0.03% of 65447 (limit 0%)
+
+The own checks on the B0 database (6 passed): the ECO report and its bad
+input, hold cells 0.81%, the clock check with the B0 constraints at slow,
+typical and fast in both modes, scan shift through all nine chains, and
+TopMetal2.
