@@ -156,3 +156,26 @@ The own checks on the B0 database (6 passed): the ECO report and its bad
 input, hold cells 0.81%, the clock check with the B0 constraints at slow,
 typical and fast in both modes, scan shift through all nine chains, and
 TopMetal2.
+
+Sign-off
+--------
+
+``signoff run signoff/wpc_b0.toml -D layout=a0r7`` at 8b5b990::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 5168 s
+   PASS  goals        9 of 9 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for wpc_b0: run once with --record, and commit it
+   figures: ... cell_area_um2=1.0223e+06 power_mw=29.994 setup_slack_ns=0.024976 hold_slack_ns=0.029105
+   SIGNOFF FAIL wpc_b0 (not signed off): 30 passed; failed: record
+
+Every check of the design passed; the run failed only because the figures file
+had no B0 row. The row was then written by ``--only
+bench,size,placement,routing,power,slack,sdc,exceptions,constrained,record
+--record``. A whole B0 run with the row in place has not been run.

@@ -118,10 +118,10 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - :doc:`run11_designed_clock`
    * - 12
      - 343bcdd
-     - B0 ECO on run 11, figures per corner
-     - +0.025 / 0 (flow, B0 limits)
-     - +0.029 (fast, 60 ps, flow)
+     - B0 ECO on run 11, sign-off: 30 passed, record failed (no B0 row)
+     - +0.025 / 0 (sign-off, B0 limits)
+     - +0.029 (fast, 60 ps, sign-off)
      - 0
-     - 
+     - clean (KLayout)
      - 38 added, 20 moved
      - :doc:`run12_b0_eco`

@@ -13,3 +13,17 @@ wpc,setup_slack_ns,0.027572
 wpc,synth_cells,50331
 wpc,timed_endpoints,23896
 wpc,wire_length_um,3.99337e+06
+wpc_b0,bench_msamples_per_s,547.945
+wpc_b0,cell_area_um2,1.02229e+06
+wpc_b0,core_area_um2,3.55052e+06
+wpc_b0,die_area_um2,3.63433e+06
+wpc_b0,excepted_endpoints,1684
+wpc_b0,exceptions,12
+wpc_b0,hold_slack_ns,0.029105
+wpc_b0,max_delays_ns,57.3
+wpc_b0,period_ns,7.3
+wpc_b0,power_mw,29.9942
+wpc_b0,setup_slack_ns,0.024976
+wpc_b0,synth_cells,50331
+wpc_b0,timed_endpoints,23896
+wpc_b0,wire_length_um,3.995e+06
