@@ -233,7 +233,7 @@ check-scan-bad: $(CHECK_DB)
 	else echo "check_scan failed as expected"; fi
 
 check-clock: $(CHECK_DB)
-	$(PYTHON) scripts/check_clock.py --db $(CHECK_DB) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)')
+	$(PYTHON) scripts/check_clock.py --db $(CHECK_DB) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)' --corners slow typ fast)
 
 check-clock-bad: $(CHECK_DB)
 	@if $(PYTHON) scripts/check_clock.py --db $(CHECK_DB) --max-latency 0.1 --max-skew 0.01 --work $(CHECKS)/clock_bad; then \
@@ -277,19 +277,36 @@ signoff-function:
 signoff-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(SIGNOFF_JOBS)
 
-# The whole sign-off: every stage from a clean checkout to GDS, the command and the own checks.
+# The whole sign-off: every stage from a clean checkout to GDS, both revisions, the command and the own checks.
+# A0's sign-off runs beside the B0 build ($(SIGNOFF_SIDE_JOBS) jobs beside the ECO's $(NUM) threads and one figure run), and B0's
+# beside the own checks and the views. Only the A0 run writes runs/signoff.csv (SIGNOFF_RECORD); the B0 run
+# compares with its row there.
+SIGNOFF_SIDE_JOBS ?= 6
+CLOCK_SPEF_A0 := $(B0)/parasitics/start_{corner}.spef
 signoff: $(BUILD)/final.gds
-	scripts/run_checks.sh "sign-off" \
-		"signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS)" \
+	@mkdir -p $(CHECKS)
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_RECORD) -j $(SIGNOFF_SIDE_JOBS) \
+		> $(CHECKS)/signoff_a0.log 2>&1 & a0=$$!; \
+	scripts/run_checks.sh "B0 build" "$(MAKE) -j 2 b0"; b0_build=$$?; \
+	if [ $$b0_build -eq 0 ]; then \
+		signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff_b0.log 2>&1 & b0=$$!; \
+	fi; \
+	scripts/run_checks.sh "own checks" \
 		"$(MAKE) check-fourstate check-fourstate-netlist" \
 		"$(MAKE) check-macro-resets" \
 		"$(MAKE) check-scan" \
-		"$(MAKE) check-clock" \
+		"$(MAKE) check-clock CLOCK_SPEF='$(CLOCK_SPEF_A0)'" \
 		"$(MAKE) check-hold" \
 		"$(MAKE) check-tm2" \
 		"$(MAKE) views-a0" \
-		"$(MAKE) signoff-b0" \
-		"$(MAKE) views-b0"
+		"$(MAKE) check-b0" \
+		"$(MAKE) views-b0"; own=$$?; \
+	wait $$a0; a0_status=$$?; \
+	b0_status=1; [ $$b0_build -eq 0 ] && { wait $$b0; b0_status=$$?; }; \
+	echo "== A0 sign-off:"; tail -n 40 $(CHECKS)/signoff_a0.log; \
+	echo "== B0 sign-off:"; tail -n 40 $(CHECKS)/signoff_b0.log 2>/dev/null || echo "not run: the B0 build failed"; \
+	echo "signoff: A0 $$([ $$a0_status -eq 0 ] && echo passed || echo FAILED), B0 build $$([ $$b0_build -eq 0 ] && echo passed || echo FAILED), B0 $$([ $$b0_status -eq 0 ] && echo passed || echo FAILED), own checks and views $$([ $$own -eq 0 ] && echo passed || echo FAILED)"; \
+	[ $$a0_status -eq 0 ] && [ $$b0_status -eq 0 ] && [ $$own -eq 0 ]
 
 # Landing checks: bench and mutants beside the flow through placement, floorplan and early sign-off.
 # The two groups run side by side (6 sign-off jobs beside the flow's $(NUM) threads).
@@ -380,13 +397,18 @@ eco-report-bad: $(B0)/final.odb $(ECO_FIGURES)
 
 # B0 SIGN-OFF
 # The own checks read the B0 database directly: with BUILD=build/b0, make would take it for an A0 stage.
+.PHONY: check-b0
 signoff-b0: $(B0)/final.gds
 	scripts/run_checks.sh "B0 sign-off" \
 		"signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS)" \
+		"$(MAKE) check-b0"
+
+check-b0: $(B0)/final.gds
+	scripts/run_checks.sh "B0 own checks" \
 		"$(MAKE) eco-report" \
 		"$(MAKE) eco-report-bad" \
 		"$(OPENROAD_PYTHON) scripts/check_hold_cells.py --db $(B0)/final.odb" \
-		"$(PYTHON) scripts/check_clock.py --db $(B0)/final.odb --mode func=constraints/b0/wpc_func.sdc --mode shift=constraints/b0/wpc_shift.sdc --work $(CHECKS)/clock_b0" \
+		"$(PYTHON) scripts/check_clock.py --db $(B0)/final.odb --spef '$(B0)/parasitics/final_{corner}.spef' --corners slow typ fast --mode func=constraints/b0/wpc_func.sdc --mode shift=constraints/b0/wpc_shift.sdc --work $(CHECKS)/clock_b0" \
 		"$(PYTHON) scripts/check_scan.py --db $(B0)/final.odb --report $(BUILD)/reports/scan_chains.rpt --work $(CHECKS)/scan_b0" \
 		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(B0)/final.odb --gds $(B0)/final.gds"
 
