@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion cts groute route antenna close fix trim fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route antenna close fix trim fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -103,6 +103,13 @@ $(BUILD)/place.hash: $(BUILD)/gplace.odb flow/place.tcl flow/stitch.tcl $(FLOW_L
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 place: $(BUILD)/place.odb
+
+# The landing checks' stitched placement (flow/stitch_only.tcl): the place stage's first step alone.
+$(BUILD)/stitch.hash: $(BUILD)/gplace.odb flow/stitch_only.tcl flow/stitch.tcl $(FLOW_LIB) FORCE
+	$(call stamp,SCAN)
+$(BUILD)/stitch.odb: $(BUILD)/stitch.hash
+	$(call run_stage,$(OPENROAD) flow/stitch_only.tcl,stitch)
+stitch: $(BUILD)/stitch.odb
 
 $(BUILD)/congestion.hash: $(BUILD)/place.odb flow/congestion.tcl $(ROUTING) $(FLOW_LIB) FORCE
 	$(call stamp,FLOORPLAN|ROUTING)
@@ -181,11 +188,12 @@ image: $(BUILD)/$(STAGE).odb
 	$(call run_stage,FLOW_STAGE=$(STAGE) $(OPENROAD) flow/def.tcl && $(PYTHON) flow/image.py $(BUILD)/$(STAGE).def $(BUILD)/$(STAGE).png,image)
 
 # FLOORPLAN CHECK
-check-floorplan: $(BUILD)/place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/place.odb --settings flow/$(BLOCK)/setup.tcl
+FLOORPLAN_STAGE ?= place
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/$(FLOORPLAN_STAGE).odb --settings flow/$(BLOCK)/setup.tcl
 
-check-floorplan-bad: $(BUILD)/place.odb
-	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/place.odb \
+check-floorplan-bad: $(BUILD)/$(FLOORPLAN_STAGE).odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(BUILD)/$(FLOORPLAN_STAGE).odb \
 		--settings flow/$(BLOCK)/setup.tcl tests/cases/floorplan/bad_settings.tcl; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed as expected"; fi
@@ -274,8 +282,9 @@ check-macro-resets-bad: $(CHECK_DB)
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-signoff-early: $(BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(SIGNOFF_JOBS)
+EARLY_STAGE ?= place
+signoff-early: $(BUILD)/$(EARLY_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).odb -j $(SIGNOFF_JOBS)
 
 # The whole sign-off: every stage from a clean checkout to GDS, both revisions, the command and the own checks.
 # A0's sign-off runs beside the B0 build ($(SIGNOFF_SIDE_JOBS) jobs beside the ECO's $(NUM) threads and one figure run), and B0's
@@ -308,7 +317,8 @@ signoff: $(BUILD)/final.gds
 	echo "signoff: A0 $$([ $$a0_status -eq 0 ] && echo passed || echo FAILED), B0 build $$([ $$b0_build -eq 0 ] && echo passed || echo FAILED), B0 $$([ $$b0_status -eq 0 ] && echo passed || echo FAILED), own checks and views $$([ $$own -eq 0 ] && echo passed || echo FAILED)"; \
 	[ $$a0_status -eq 0 ] && [ $$b0_status -eq 0 ] && [ $$own -eq 0 ]
 
-# Landing checks: bench and mutants beside the flow through placement, floorplan and early sign-off.
+# Landing checks: bench and mutants beside the flow through global placement with its chains stitched
+# (the stitch stage, without the place stage's repair), floorplan, macro-pin resets and early sign-off.
 # The two groups run side by side (6 sign-off jobs beside the flow's $(NUM) threads).
 CI_FUNCTION_JOBS ?= 6
 ci:
@@ -319,11 +329,11 @@ ci:
 		"$(MAKE) check-fourstate" \
 		"$(MAKE) check-fourstate-bad" > $(CHECKS)/ci_function.log 2>&1 & function=$$!; \
 	scripts/run_checks.sh "ci flow" \
-		"$(MAKE) place" \
-		"$(MAKE) check-floorplan" \
-		"$(MAKE) check-floorplan-bad" \
-		"$(MAKE) check-macro-resets check-macro-resets-bad CHECK_STAGE=place" \
-		"$(MAKE) signoff-early"; flow=$$?; \
+		"$(MAKE) stitch" \
+		"$(MAKE) check-floorplan FLOORPLAN_STAGE=stitch" \
+		"$(MAKE) check-floorplan-bad FLOORPLAN_STAGE=stitch" \
+		"$(MAKE) check-macro-resets check-macro-resets-bad CHECK_STAGE=stitch" \
+		"$(MAKE) signoff-early EARLY_STAGE=stitch"; flow=$$?; \
 	wait $$function; function_status=$$?; \
 	cat $(CHECKS)/ci_function.log; \
 	echo "ci: flow group $$([ $$flow -eq 0 ] && echo passed || echo FAILED), function group $$([ $$function_status -eq 0 ] && echo passed || echo FAILED)"; \
