@@ -291,7 +291,7 @@ signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 # beside the own checks and the views. Only the A0 run writes runs/signoff.csv (SIGNOFF_RECORD); the B0 run
 # compares with its row there.
 SIGNOFF_SIDE_JOBS ?= 6
-CLOCK_SPEF_A0 := $(B0)/parasitics/start_{corner}.spef
+CLOCK_SPEF_A0 = $(B0)/parasitics/start_{corner}.spef
 signoff: $(BUILD)/final.gds
 	@mkdir -p $(CHECKS)
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_RECORD) -j $(SIGNOFF_SIDE_JOBS) \
