@@ -121,9 +121,10 @@ a second reading of the plan.
        full or not at all. The minimum ``rst_n`` length covers the extra
        stage.
      - ``scripts/check_macro_resets.py`` traces every macro pin and
-       clock-gate enable back to its flops in the placed netlist and fails
+       clock-gate enable back to its flops in the netlist and fails
        unless each reset flop among them is reset by the synchronously
-       asserted copy (22 flops, run in ``make ci``); recovery and removal of
+       asserted copy (22 flops; run on the stitched global placement in
+       ``make ci`` and on the final database in ``make signoff``); recovery and removal of
        that reset are timed in the sign-off run. Zero-delay simulation cannot
        show the hazard itself.
    * - 14

@@ -84,8 +84,9 @@ between them to time.
 The clock tree of ``clk`` starts at a buffer beside the pin and reaches every
 register and macro through an H-tree trunk and about a hundred local heads
 (see the specification, Clock tree). It is the same in both revisions, since
-B0 freezes it. Sign-off's figures on the A0 layout (run 11), with extracted
-wires:
+B0 freezes it. Figures on the A0 layout of run 13 (release 1.0), with extracted
+wires: the mean insertion delays are sign-off's, the latest sink and the spread
+the project's clock check (``scripts/check_clock.py``):
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +100,13 @@ wires:
      - 1.44 ns
      - 1.00 ns
    * - latest ``clk`` sink
-     - 2.52 ns
+     - 2.51 ns
      - 1.65 ns
      - 1.15 ns
    * - spread of ``clk`` sinks
-     - 0.51 ns
+     - 0.49 ns
      - 0.32 ns
-     - 0.22 ns
+     - 0.23 ns
    * - mean insertion delay of ``reg_clk``
      - 1.07 ns
      - 0.69 ns
@@ -231,19 +232,19 @@ Revisions
      - A0
      - B0
    * - sign-off
-     - SIGNOFF PASS (run 11)
+     - SIGNOFF PASS (run 13, release 1.0)
      - built (run 12); see the README for the state of its sign-off
    * - hold uncertainty, core transition
      - 40 ps, 1.2 ns
      - 60 ps, 0.9 ns
    * - setup and hold slack at the block's limits
-     - +0.028 ns slow, +0.035 ns fast
+     - +0.031 ns slow, +0.041 ns fast (sign-off, run 13)
      - +0.025 ns slow, +0.029 ns fast (flow, per corner)
    * - static IR drop inside the block
      - 0.15% of 1.2 V, every TopMetal1 strap held at the supply
      - same grid
    * - power on the bench workload, typical
-     - 29.98 mW
+     - 29.99 mW (sign-off, run 13)
      - not measured (the ECO added 38 cells to 65,447)
 
 The IR drop is the block's own share, with sign-off's default sources (every

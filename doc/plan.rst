@@ -474,3 +474,14 @@ against the 8% budget (run 11). The 3% limit on added cells allows 1,963
 cells. A0's repair rounds aim 30 ps over its hold uncertainty and 25% under
 its 1.2 ns transition limit, so on run 11 the B0 limits found no hold miss at
 any corner and mode and 4 transition pins at 0.96 ns (run 12).
+
+Releases
+--------
+
+Release 1.0 is to be commit b328bdf, once B0's sign-off in run 13 passes.
+Run 13 ran ``make signoff`` at that commit from a clean checkout: it built A0
+and B0 to GDS, signed off A0 (setup +0.031 ns at slow, hold +0.041 ns at fast),
+ran B0's sign-off, the project's own checks and the hand-off views of both
+revisions. The commits after it change the Makefile's ``signoff`` and ``ci``
+targets, the CI's stitch script, documents and records, and none of the RTL,
+constraints, settings or stage scripts that build A0 and B0.

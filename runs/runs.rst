@@ -125,3 +125,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - clean (KLayout)
      - 38 added, 20 moved
      - :doc:`run12_b0_eco`
+   * - 13
+     - b328bdf
+     - make signoff from a clean checkout: A0 SIGNOFF PASS; B0 built in the same call, its sign-off after it
+     - +0.031 / 0 (sign-off)
+     - +0.041 (fast, sign-off)
+     - 0
+     - 0 (router), clean (KLayout)
+     - 65,435 / 1,021,551; B0 35 added, 20 moved
+     - :doc:`run13_release`
