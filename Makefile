@@ -289,18 +289,19 @@ signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 # The whole sign-off: every stage from a clean checkout to GDS, both revisions, the command and the own checks.
 # A0's sign-off runs beside the B0 build ($(SIGNOFF_SIDE_JOBS) jobs beside the ECO's $(NUM) threads and one figure run), and B0's
 # beside the own checks and the views. Only the A0 run writes runs/signoff.csv (SIGNOFF_RECORD); the B0 run
-# compares with its row there.
+# compares with its row there. The shell stops at the first failing command (-e), so each status is caught
+# with || and the recipe waits for both sign-off runs before it reports.
 SIGNOFF_SIDE_JOBS ?= 6
 CLOCK_SPEF_A0 = $(B0)/parasitics/start_{corner}.spef
 signoff: $(BUILD)/final.gds
 	@mkdir -p $(CHECKS)
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_RECORD) -j $(SIGNOFF_SIDE_JOBS) \
 		> $(CHECKS)/signoff_a0.log 2>&1 & a0=$$!; \
-	scripts/run_checks.sh "B0 build" "$(MAKE) -j 2 b0"; b0_build=$$?; \
+	b0_build=0; scripts/run_checks.sh "B0 build" "$(MAKE) -j 2 b0" || b0_build=$$?; \
 	if [ $$b0_build -eq 0 ]; then \
 		signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff_b0.log 2>&1 & b0=$$!; \
 	fi; \
-	scripts/run_checks.sh "own checks" \
+	own=0; scripts/run_checks.sh "own checks" \
 		"$(MAKE) check-fourstate check-fourstate-netlist" \
 		"$(MAKE) check-macro-resets" \
 		"$(MAKE) check-scan" \
@@ -309,9 +310,9 @@ signoff: $(BUILD)/final.gds
 		"$(MAKE) check-tm2" \
 		"$(MAKE) views-a0" \
 		"$(MAKE) check-b0" \
-		"$(MAKE) views-b0"; own=$$?; \
-	wait $$a0; a0_status=$$?; \
-	b0_status=1; [ $$b0_build -eq 0 ] && { wait $$b0; b0_status=$$?; }; \
+		"$(MAKE) views-b0" || own=$$?; \
+	a0_status=0; wait $$a0 || a0_status=$$?; \
+	b0_status=1; if [ $$b0_build -eq 0 ]; then b0_status=0; wait $$b0 || b0_status=$$?; fi; \
 	echo "== A0 sign-off:"; tail -n 40 $(CHECKS)/signoff_a0.log; \
 	echo "== B0 sign-off:"; tail -n 40 $(CHECKS)/signoff_b0.log 2>/dev/null || echo "not run: the B0 build failed"; \
 	echo "signoff: A0 $$([ $$a0_status -eq 0 ] && echo passed || echo FAILED), B0 build $$([ $$b0_build -eq 0 ] && echo passed || echo FAILED), B0 $$([ $$b0_status -eq 0 ] && echo passed || echo FAILED), own checks and views $$([ $$own -eq 0 ] && echo passed || echo FAILED)"; \
@@ -328,13 +329,13 @@ ci:
 		"$(MAKE) signoff-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)" \
 		"$(MAKE) check-fourstate" \
 		"$(MAKE) check-fourstate-bad" > $(CHECKS)/ci_function.log 2>&1 & function=$$!; \
-	scripts/run_checks.sh "ci flow" \
+	flow=0; scripts/run_checks.sh "ci flow" \
 		"$(MAKE) stitch" \
 		"$(MAKE) check-floorplan FLOORPLAN_STAGE=stitch" \
 		"$(MAKE) check-floorplan-bad FLOORPLAN_STAGE=stitch" \
 		"$(MAKE) check-macro-resets check-macro-resets-bad CHECK_STAGE=stitch" \
-		"$(MAKE) signoff-early EARLY_STAGE=stitch"; flow=$$?; \
-	wait $$function; function_status=$$?; \
+		"$(MAKE) signoff-early EARLY_STAGE=stitch" || flow=$$?; \
+	function_status=0; wait $$function || function_status=$$?; \
 	cat $(CHECKS)/ci_function.log; \
 	echo "ci: flow group $$([ $$flow -eq 0 ] && echo passed || echo FAILED), function group $$([ $$function_status -eq 0 ] && echo passed || echo FAILED)"; \
 	[ $$flow -eq 0 ] && [ $$function_status -eq 0 ]
