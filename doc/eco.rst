@@ -136,5 +136,7 @@ Runs
 ----
 
 The record "Run 12: B0 ECO on run 11's A0" holds the figures before and after
-the ECO at every corner and mode. An earlier trial on the routed A0 database
+the ECO at every corner and mode; "Run 13: make signoff from a clean checkout
+(release 1.0)" holds them for the released B0 (35 cells added, 20 moved, 27
+resized), which passed sign-off. An earlier trial on the routed A0 database
 of run 4 stopped in detailed routing on that database's open clock port nets.

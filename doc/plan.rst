@@ -478,10 +478,13 @@ any corner and mode and 4 transition pins at 0.96 ns (run 12).
 Releases
 --------
 
-Release 1.0 is to be commit b328bdf, once B0's sign-off in run 13 passes.
-Run 13 ran ``make signoff`` at that commit from a clean checkout: it built A0
-and B0 to GDS, signed off A0 (setup +0.031 ns at slow, hold +0.041 ns at fast),
-ran B0's sign-off, the project's own checks and the hand-off views of both
-revisions. The commits after it change the Makefile's ``signoff`` and ``ci``
-targets, the CI's stitch script, documents and records, and none of the RTL,
+Release 1.0 is commit b328bdf. Run 13 ran ``make signoff`` at that commit
+from a clean checkout: it built A0 and B0 to GDS, and both passed sign-off (A0
+setup +0.031 ns at slow and hold +0.041 ns at fast; B0 setup +0.033 ns and
+hold +0.031 ns at 60 ps), with the ECO report within its budgets and the
+hand-off views of both revisions built. Of the own checks, the A0 clock check
+failed in the make call on an empty extraction path, a defect of the target
+fixed in 24df3ea, and passes on the same database with the path given. The
+commits after b328bdf change the Makefile's ``signoff`` and ``ci`` targets,
+the CI's stitch script, documents and records, and none of the RTL,
 constraints, settings or stage scripts that build A0 and B0.

@@ -175,6 +175,29 @@ STAGE=final``).
 B0 sign-off
 -----------
 
-``signoff run signoff/wpc_b0.toml -D layout=wpc -j 8`` was still running when
-this record was first committed.
+``signoff run signoff/wpc_b0.toml -D layout=wpc -j 8``, started when the B0
+build ended (``build/checks/signoff_b0.log``)::
 
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 4624 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_msamples_per_s=547.95 synth_cells=50331 die_area_um2=3.6343e+06 core_area_um2=3.5505e+06 cell_area_um2=1.0223e+06 wire_length_um=3.995e+06 power_mw=29.992 period_ns=7.3 setup_slack_ns=0.033253 hold_slack_ns=0.030871 timed_endpoints=23896 exceptions=12 excepted_endpoints=1684 max_delays_ns=57.3
+   SIGNOFF PASS wpc_b0: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` compared the run with the B0 row that run 12 wrote: every figure
+within 2%. Against run 12: setup +0.033 ns (+0.025), hold +0.031 ns (+0.029).
+
+The make call
+-------------
+
+The make call ended with ``Error 1`` before B0's sign-off ended. The recipe's
+shell runs with ``-e``, so when the own checks returned their failure (the
+clock check's empty path) it left at once instead of waiting for the sign-off
+runs; B0's sign-off, already started, ran on alone and wrote the log above.
+a997067 catches each group's status and waits for both runs; 24df3ea fixes the
+clock check's path. Neither fix has been run in a whole ``make signoff``.

@@ -127,10 +127,10 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - :doc:`run12_b0_eco`
    * - 13
      - b328bdf
-     - make signoff from a clean checkout: A0 SIGNOFF PASS; B0 built in the same call, its sign-off after it
+     - make signoff from a clean checkout (release 1.0): SIGNOFF PASS wpc and wpc_b0; the A0 clock check failed on an empty path (target defect), passes when given the path
      - +0.031 / 0 (sign-off)
      - +0.041 (fast, sign-off)
      - 0
      - 0 (router), clean (KLayout)
-     - 65,435 / 1,021,551; B0 35 added, 20 moved
+     - 65,435 / 1,021,551; B0 35 added, 20 moved; B0 setup +0.033, hold +0.031
      - :doc:`run13_release`

@@ -18,7 +18,7 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.0 is to be commit b328bdf, once B0's sign-off of run 13 passes.** Run 13 ran `make signoff
+**Release 1.0 is commit b328bdf.** Run 13 ran `make signoff
 SIGNOFF_RECORD=--record` at that commit in a fresh clone with an empty build
 folder: one make call built A0 from the RTL to GDS (3.3 hours at 8 threads),
 signed it off beside the B0 ECO, signed off B0 beside the project's own checks,
@@ -37,35 +37,42 @@ same database with the extraction it names, passes (insertion 2.505 ns, skew
 stitch script differ between b328bdf and the commits after it, besides
 documents and records.
 
-**B0** was built by the same run on that A0: the ECO added 35 cells, moved
-20 and resized 27 (the ECO report is within its budgets), repaired the 8 pins
-over 0.9 ns at slow, and kept hold met at 60 ps at every corner and mode. Its
-own checks pass: ECO report and its bad input, clock, scan, hold cells,
-TopMetal2. Its whole sign-off, `signoff run signoff/wpc_b0.toml`, was still
-running at this commit; the B0 of run 12 passed every check but `record`,
-which then had no B0 row.
+**B0 is signed off**: the same run's `signoff run signoff/wpc_b0.toml` gave
+`SIGNOFF PASS wpc_b0: 31 passed` (setup +0.033 ns at slow, hold +0.031 ns at
+fast with 60 ps uncertainty, no core transition over 0.9 ns, clock tree,
+logic, ports, pins and outline frozen, equivalence with A0's synthesized
+netlist, and `record` within 2% of the B0 row of run 12). The ECO added 35
+cells, moved 20 and resized 27, within its budgets (ECO report), and B0's own
+checks pass: ECO report and its bad input, clock, scan, hold cells,
+TopMetal2.
+
+The make call itself ended with an error: the target's shell stops at the
+first failing command, so after the clock check's failure it left without
+waiting, and B0's sign-off went on alone to the PASS above
+(`build/checks/signoff_b0.log`). a997067 makes the target wait for both runs
+and report each. `make signoff` has not been run whole since those two fixes.
 
 | target | limit | A0 measured | B0 measured | commit, run |
 |---|---|---|---|---|
 | throughput | 547.9 Msample/s | 547.95 Msample/s (bench, RTL and netlist) |  | b328bdf, run 13 |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.031 ns (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| hold WNS, 40 ps (A0) and 60 ps (B0) uncertainty | >= 0 | +0.041 ns fast, +0.073 typical, +0.124 slow (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| max transition, core | 1.2 ns (A0), 0.9 ns (B0) | met (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| capacitance, fanout (8, clocks too) | Liberty, SDC | met (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.031 ns (sign-off) | +0.033 ns (sign-off) | b328bdf, run 13 |
+| hold WNS, 40 ps (A0) and 60 ps (B0) uncertainty | >= 0 | +0.041 ns fast, +0.073 typical, +0.124 slow (sign-off) | +0.031 ns fast, +0.073 typical, +0.126 slow (sign-off) | b328bdf, run 13 |
+| max transition, core | 1.2 ns (A0), 0.9 ns (B0) | met (sign-off) | met at 0.9 ns (sign-off); 8 pins over it before the ECO (ECO report) | b328bdf, run 13 |
+| capacitance, fanout (8, clocks too) | Liberty, SDC | met (sign-off) | met (sign-off) | b328bdf, run 13 |
 | clock insertion delay | <= 3.0 ns | 2.505 ns slow, latest sink (own check, extracted); 2.192 ns mean (sign-off) | frozen tree; 2.505 ns (own check) | b328bdf, run 13 |
 | clock skew | <= 0.7 ns | 0.494 ns slow, 0.322 typical, 0.225 fast (own check); 0.430 ns (sign-off) | frozen tree; 0.493 ns slow (own check) | b328bdf, run 13 |
-| clock-pin slew, typical; port registers from the clk mean | <= 150 ps; <= 0.5 ns | 61 ps; 0.187 ns (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
+| clock-pin slew, typical; port registers from the clk mean | <= 150 ps; <= 0.5 ns | 61 ps; 0.187 ns (sign-off) | 66 ps; 0.186 ns (sign-off) | b328bdf, run 13 |
 | hold cells | < 8% of cell area | 0.80% (own check) | 0.81% (ECO report, own check) | b328bdf, run 13 |
-| static IR drop | <= 3% per rail | 0.15% (sign-off, worst rail) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| power on the workload |  | 29.99 mW at typical, 14.23 mW of it in the clock network (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| DRC | clean | clean, every deck but density (sign-off, 4778 s) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| LVS, routing, antenna, parasitics | clean | clean, 0 router violations (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| equivalence, gate-level simulation, RTL | pass | pass (sign-off) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
+| static IR drop | <= 3% per rail | 0.15% (sign-off, worst rail) | 0.15% (sign-off) | b328bdf, run 13 |
+| power on the workload |  | 29.99 mW at typical, 14.23 mW of it in the clock network (sign-off) | 29.99 mW (sign-off) | b328bdf, run 13 |
+| DRC | clean | clean, every deck but density (sign-off, 4778 s) | clean (sign-off) | b328bdf, run 13 |
+| LVS, routing, antenna, parasitics | clean | clean, 0 router violations (sign-off) | clean (sign-off) | b328bdf, run 13 |
+| equivalence, gate-level simulation, RTL | pass | pass (sign-off) | pass, against A0's synthesized netlist (sign-off) | b328bdf, run 13 |
 | mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) (sign-off) |  | b328bdf, run 13 |
 | scan shift, nine chains | pass | pass, 5,436 flops (own check) | pass (own check) | b328bdf, run 13 |
 | TopMetal2 free, macro-pin resets | pass | pass (own checks) | TopMetal2 free (own check) | b328bdf, run 13 |
-| outline | die 2328.00 x 1561.14 um | as declared (sign-off goals) | B0 sign-off of run 13 not finished at this commit | b328bdf, run 13 |
-| cells added, moved by the ECO | <= 1,963, <= 1,308 |  | 35 added, 20 moved, 27 resized (ECO report) | b328bdf, run 13 |
+| outline | die 2328.00 x 1561.14 um | as declared (sign-off goals) | frozen (sign-off) | b328bdf, run 13 |
+| cells added, moved by the ECO | <= 1,963, <= 1,308 |  | 35 added, 20 moved, 27 resized (ECO report); goals met (sign-off) | b328bdf, run 13 |
 | cells (DERIV_TAPS 3) | plan 32,000, ceiling 64,000 | 47,298 logic cells of 50,331 synthesized; 65,435 placed (sign-off) |  | b328bdf, run 13 |
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
