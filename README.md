@@ -90,7 +90,7 @@ only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage, mutants and the four-state check beside the flow through global placement with the scan chains stitched (`make stitch`), the floorplan and macro-reset checks and early sign-off (572 s at 17a1222 with 4 flow threads and 3 sign-off jobs, beside another run on the machine; before it, with the place stage's repair, 30 minutes) |
+| `make ci` | the landing checks: model tests, bench, coverage, mutants and the four-state check beside the flow through global placement with the scan chains stitched (`make stitch`), the floorplan and macro-reset checks and early sign-off (`.ci/run` with an empty HOME passed in 413 s at a997067, 8 flow threads and 6 sign-off jobs; with the place stage's repair it took 30 minutes) |
 | `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close`, `fix` and `trim` are the repair rounds on the routed database's extraction |
 | `make signoff` | the whole flow to GDS; A0's sign-off beside the B0 ECO, B0's sign-off beside the project's own checks and the views of both revisions (`SIGNOFF_RECORD=--record` writes A0's row of `runs/signoff.csv`; about 6 hours at 8 threads, run 13) |
 | `make b0`, `make signoff-b0`, `make views` | the B0 ECO on the A0 database, its sign-off with the ECO report, and the hand-off views of both revisions in `build/views/` |
