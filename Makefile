@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route antenna close fix trim fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route antenna close fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -98,7 +98,7 @@ $(BUILD)/gplace.odb: $(BUILD)/gplace.hash
 	$(call run_stage,$(OPENROAD) flow/gplace.tcl,gplace)
 gplace: $(BUILD)/gplace.odb
 
-$(BUILD)/place.hash: $(BUILD)/gplace.odb flow/place.tcl flow/stitch.tcl $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/place.hash: $(BUILD)/gplace.odb flow/place.tcl flow/stitch.tcl flow/repair_lib.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,PLACEMENT|SCAN)
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
@@ -118,10 +118,12 @@ $(BUILD)/reports/congestion.rpt: $(BUILD)/congestion.hash
 congestion: $(BUILD)/reports/congestion.rpt
 
 # CLOCK TREE AND ROUTING
-$(BUILD)/cts.hash: $(BUILD)/place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/cts.hash: $(BUILD)/place.odb flow/cts.tcl flow/repair_lib.tcl flow/$(BLOCK)/clock.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,CLOCK TREE|ROUTING)
+# The tree is judged where it is built, at three corners in both modes on the placement estimate.
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
+	$(PYTHON) scripts/check_clock.py --db $@ --corners slow typ fast --work $(BUILD)/checks/clock_cts | tee $(BUILD)/reports/clock_cts.rpt
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/groute.hash: $(BUILD)/cts.odb flow/groute.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
@@ -143,7 +145,8 @@ $(BUILD)/antenna.odb: $(BUILD)/antenna.hash
 antenna: $(BUILD)/antenna.odb
 
 # CLOSING ROUND
-# Setup and hold repaired once more against the routed database's own extraction, with the tree frozen.
+# One round of electrical, setup and hold repair against the routed database's own extraction, with the
+# tree frozen, for what detailed routing changed.
 ECO_LIB := flow/eco_lib.tcl flow/views_lib.tcl flow/views_spef.tcl
 $(BUILD)/close.hash: $(BUILD)/antenna.odb flow/close.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING|CLOSING)
@@ -152,25 +155,7 @@ $(BUILD)/close.odb: $(BUILD)/close.hash
 		&& $(OPENROAD) flow/close.tcl; },close)
 close: $(BUILD)/close.odb
 
-# LAST FIXES
-# Electrical, setup and hold repair once more on the closed database's extraction, with the clock gates'
-# input nets held and the SRAM outputs buffered at their pins.
-$(BUILD)/fix.hash: $(BUILD)/close.odb flow/fix.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
-	$(call stamp,ROUTING|CLOSING)
-$(BUILD)/fix.odb: $(BUILD)/fix.hash
-	$(call run_stage,{ FLOW_DB=$(BUILD)/close.odb FLOW_SPEF=$(BUILD)/parasitics/close $(OPENROAD) flow/views_spef.tcl \
-		&& $(OPENROAD) flow/fix.tcl; },fix)
-fix: $(BUILD)/fix.odb
-
-# The last setup misses are repaired once more on the fixed database's extraction.
-$(BUILD)/trim.hash: $(BUILD)/fix.odb flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
-	$(call stamp,ROUTING|CLOSING)
-$(BUILD)/trim.odb: $(BUILD)/trim.hash
-	$(call run_stage,{ FLOW_DB=$(BUILD)/fix.odb FLOW_SPEF=$(BUILD)/parasitics/fix $(OPENROAD) flow/views_spef.tcl \
-		&& $(OPENROAD) flow/trim.tcl; },trim)
-trim: $(BUILD)/trim.odb
-
-$(BUILD)/fill.hash: $(BUILD)/trim.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/fill.hash: $(BUILD)/close.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/final.odb: $(BUILD)/fill.hash
 	$(call run_stage,$(OPENROAD) flow/fill.tcl,fill)
@@ -207,9 +192,10 @@ CHECK_DB := $(BUILD)/$(CHECK_STAGE).odb
 CHECKS := build/checks
 CLOCK_SPEF ?=
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
-# The layout that sign-off reads is the build folder; SIGNOFF_RECORD=--record writes runs/signoff.csv.
+# The layout that sign-off reads is the build folder. SIGNOFF_FLAGS=--record writes runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars against it.
 SIGNOFF_LAYOUT := -D layout=$(notdir $(BUILD))
-SIGNOFF_RECORD ?=
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM)
 
 .PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad check-clock check-clock-bad \
@@ -288,18 +274,18 @@ signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 
 # The whole sign-off: every stage from a clean checkout to GDS, both revisions, the command and the own checks.
 # A0's sign-off runs beside the B0 build ($(SIGNOFF_SIDE_JOBS) jobs beside the ECO's $(NUM) threads and one figure run), and B0's
-# beside the own checks and the views. Only the A0 run writes runs/signoff.csv (SIGNOFF_RECORD); the B0 run
-# compares with its row there. The shell stops at the first failing command (-e), so each status is caught
+# beside the own checks and the views. Each run compares with its own row of runs/signoff.csv, or with
+# --record writes it. The shell stops at the first failing command (-e), so each status is caught
 # with || and the recipe waits for both sign-off runs before it reports.
 SIGNOFF_SIDE_JOBS ?= 6
 CLOCK_SPEF_A0 = $(B0)/parasitics/start_{corner}.spef
 signoff: $(BUILD)/final.gds
 	@mkdir -p $(CHECKS)
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_RECORD) -j $(SIGNOFF_SIDE_JOBS) \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_JOBS) \
 		> $(CHECKS)/signoff_a0.log 2>&1 & a0=$$!; \
 	b0_build=0; scripts/run_checks.sh "B0 build" "$(MAKE) -j 2 b0" || b0_build=$$?; \
 	if [ $$b0_build -eq 0 ]; then \
-		signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff_b0.log 2>&1 & b0=$$!; \
+		signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff_b0.log 2>&1 & b0=$$!; \
 	fi; \
 	own=0; scripts/run_checks.sh "own checks" \
 		"$(MAKE) check-fourstate check-fourstate-netlist" \

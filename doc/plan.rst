@@ -311,6 +311,14 @@ leave the balance of gated against ungated branches to the tree builder:
 * Each macro's two clock pins form a group of their own on their lane's gate.
 * Below each head the tree builder makes a local tree with at most 8 sinks a
   buffer (the kit's fanout limit holds on clocks too), two to four levels deep.
+  A root that the builder leaves with more than 8 leaf buffers is split into
+  copies on its own input, so that no clock driver has more than 8 loads.
+* The builder buffers every level with its strongest buffer. The trunk keeps
+  them, since it sets the insertion delay. Each local-tree buffer is then sized
+  to its load: it starts at ``sg13g2_buf_4`` and steps up to ``sg13g2_buf_8``
+  or ``sg13g2_buf_16`` while one of its loads sees more than 0.12 ns of slew at
+  slow (about 80 ps at typical). In release 1.0 the local trees were all
+  ``sg13g2_buf_16`` and drew 13.7 mW of the block's 29.99 mW.
 
 Every clock pin, the reset synchronizers' included, is thus inside a tree of
 the same depth, and no delay buffer balances one branch against another. A

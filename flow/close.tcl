@@ -24,7 +24,7 @@ set start_places [cell_places]
 set held [freeze_clock_tree]
 hold_back_weak_buffers
 # On a routed database the resizer can fail to split a net (RSZ-3006); repair then goes on without it.
-if {[catch {repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin} message]} {
+if {[catch {repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin} message]} {
   if {![string match "*RSZ-3006*" $message]} {
     error $message
   }

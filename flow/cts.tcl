@@ -1,4 +1,5 @@
 source [file dirname [info script]]/lib.tcl
+source $flow_dir/repair_lib.tcl
 
 load_stage place
 apply_dont_use
@@ -15,8 +16,8 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+repair_electrical $repair_slew_margin
 hold_back_weak_buffers
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 if {[remove_buffer_chains 4]} {
   repair_timing -setup -setup_margin $setup_margin

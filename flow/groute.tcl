@@ -6,25 +6,25 @@ source $flow_dir/routing_layers.tcl
 
 # A few overflowing edges are left to the detailed router rather than stopping the stage
 global_route -congestion_report_file $build/reports/groute.markers.rpt -verbose -allow_congestion
+set_parasitics global_routing
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 
-# Setup and hold are repaired on the routed database's own extraction (close.tcl). Against the
-# global-route estimate, each buffer costs an incremental route: setup repair ran 45 minutes without
-# finishing its first pass and hold repair 20 minutes (run 9), so this stage repairs slew and
-# capacitance only.
-hold_back_weak_buffers
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-release_weak_buffers
-
-# The incremental route follows the cells that legalization moves, so it starts ahead of it.
+# REPAIR
+# With the estimate fitted to the extraction, setup is repaired here, so that detailed routing starts
+# near closure. Each buffer costs an incremental route, and the route follows the cells that
+# legalization moves, so it starts ahead of the repair.
 global_route -start_incremental
+repair_electrical $route_slew_margin
+hold_back_weak_buffers
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $groute_buffer_percent
+release_weak_buffers
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion
 
 # Diodes where the global routes break the antenna ratio, before detailed routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $groute_antenna_margin
 detailed_placement
 check_placement
 

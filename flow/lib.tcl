@@ -24,26 +24,43 @@ proc read_physical {} {
   }
 }
 
-# Wire RC from the kit platform's correlation with extraction. Sign-off extracts with the kit's
-# nominal rules and takes 1.12 and 0.88 of their capacitance for max and min RC, so the corners
-# here are scaled the same way. The earlier estimate from the technology LEF read a fifth to a
-# tenth of the extracted load on long nets and left macro address pins at 10 ns of slew.
-proc set_parasitics {} {
+# WIRE RC
+# Per-layer values are fitted on a routed database of this block against its extraction with the kit's
+# rules (runs/run14_calibration.rst), in kilohm and picofarad per micron. Sign-off takes 1.12 and 0.88
+# of the extracted capacitance for max and min RC, so the corners are scaled the same way. The kit
+# platform's table had Metal2 at 2.5 ohm/um against 0.44 extracted, vias at 2 ohm against 20, and
+# Metal5 at half its capacitance.
+# The global-route estimate joins every pin to its gcell centre with a Metal2 stub of about 3.7 um that
+# the router never builds. On the short nets of the critical paths that read setup 0.6 ns worse than
+# the extraction, so that estimate takes two thirds of the Metal2 capacitance: call this proc with
+# global_routing after global_route.
+proc set_parasitics {{estimate placement}} {
   global corners
   set scale [dict create slow 1.12 fast 0.88 typ 1.0]
-  set source [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-  set table [read $source]
-  close $source
+  set layers {
+    Metal1 {8.54576e-3 1e-10}
+    Metal2 {0.44e-3 0.150e-3}
+    Metal3 {0.44e-3 0.155e-3}
+    Metal4 {0.44e-3 0.163e-3}
+    Metal5 {0.44e-3 0.166e-3}
+  }
+  if {$estimate eq "global_routing"} {
+    dict set layers Metal2 {0.44e-3 0.100e-3}
+  }
+  set vias {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
   foreach corner $corners {
     set factor [dict get $scale $corner]
-    foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $table] {
+    dict for {layer rc} $layers {
+      lassign $rc resistance capacitance
       set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
     }
-    foreach {line via resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $table] {
+    dict for {via resistance} $vias {
       set_layer_rc -corner $corner -via $via -resistance $resistance
     }
-    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
-    set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+    # The placement estimate has no vias. A clock net crosses 10 to 60 of them, and at the layers'
+    # 0.66 ohm/um the tree read 0.19 ns early, so clock wires take 1.2 ohm/um.
+    set_wire_rc -corner $corner -signal -resistance 2.04e-3 -capacitance [expr {0.176e-3 * $factor}]
+    set_wire_rc -corner $corner -clock -resistance 1.2e-3 -capacitance [expr {0.126e-3 * $factor}]
   }
 }
 
@@ -151,6 +168,18 @@ proc release_weak_buffers {} {
   apply_dont_use
 }
 
+# ELECTRICAL REPAIR
+# Slew, capacitance and fanout with buffers of drive 4 and 8. A repeater of drive 16 on a long net
+# (release 1.0 placed 562 of them, 25,000 um2) gains nothing over one of drive 8 at half its area.
+proc repair_electrical {slew_margin} {
+  global repair_cap_margin
+  hold_back_weak_buffers
+  set_dont_use [get_lib_cells */sg13g2_buf_16]
+  repair_design -slew_margin $slew_margin -cap_margin $repair_cap_margin
+  unset_dont_use [get_lib_cells */sg13g2_buf_16]
+  release_weak_buffers
+}
+
 # REPAIR BUFFER CHAINS
 # Setup repair can string many single-fanout buffers in series along one net and then leave the path
 # failing. Chains of at least min_length buffers that repair inserted (rebuffer*) are listed, and
@@ -215,4 +244,96 @@ proc remove_buffer_chains {min_length} {
     error "remove_buffer_chains: removed $removed buffers, expected [llength $names]"
   }
   return $removed
+}
+
+# TIE CELLS
+# Repair gives each tied pin a tie cell of its own. Pins within reach of each other share one instead, up to
+# the kit's fanout limit: each seed pin, taken row by row, gathers its nearest free neighbours of the same
+# tie, and the seed's tie cell moves to the group's centre while the emptied ones are removed.
+proc share_tie_cells {master_name max_fanout reach} {
+  global row_height
+  set db_block [ord::get_db_block]
+  set loads {}
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        lassign [$load getAvgXY] found x y
+        if {!$found} {
+          set box [[$load getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend loads [list $load [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst $iterm]
+      }
+    }
+  }
+
+  # Neighbour search in square bins of the reach
+  set bins [dict create]
+  set seeds {}
+  set index 0
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend bins [list [expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]] $index
+    lappend seeds [list $index [expr {int(round($y / $row_height))}] $x]
+    incr index
+  }
+  set seeds [lsort -integer -index 1 [lsort -real -index 2 $seeds]]
+
+  set taken [dict create]
+  set kept 0
+  set removed 0
+  foreach seed $seeds {
+    set first [lindex $seed 0]
+    if {[dict exists $taken $first]} continue
+    lassign [lindex $loads $first] iterm x0 y0 tie output
+    set bin_x [expr {int(floor($x0 / $reach))}]
+    set bin_y [expr {int(floor($y0 / $reach))}]
+    set candidates {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
+        if {![dict exists $bins $key]} continue
+        foreach other [dict get $bins $key] {
+          if {$other == $first || [dict exists $taken $other]} continue
+          lassign [lindex $loads $other] other_iterm x y
+          set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+          if {$distance <= $reach} {
+            lappend candidates [list $other $distance]
+          }
+        }
+      }
+    }
+    set group [list $first]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$max_fanout - 2}]] {
+      lappend group [lindex $candidate 0]
+    }
+
+    set net [$output getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $group {
+      dict set taken $member 1
+      lassign [lindex $loads $member] member_iterm x y member_tie
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      if {$member_tie eq $tie} continue
+      set old_net [$member_iterm getNet]
+      $member_iterm disconnect
+      $member_iterm connect $net
+      if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $member_tie
+        odb::dbNet_destroy $old_net
+        incr removed
+      }
+    }
+    set count [llength $group]
+    $tie setLocation [ord::microns_to_dbu [expr {$sum_x / $count}]] [ord::microns_to_dbu [expr {$sum_y / $count}]]
+    $tie setPlacementStatus PLACED
+    incr kept
+  }
+  puts "share_tie_cells: $master_name, [llength $loads] loads on $kept cells, $removed removed"
 }

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/lib.tcl
+source $flow_dir/repair_lib.tcl
 
 # Chains are stitched in a fresh session: the estimator stops on nets changed after its last estimate.
 read_libraries
@@ -13,13 +14,43 @@ apply_dont_use
 # ELECTRICAL REPAIR
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
-hold_back_weak_buffers
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_electrical $repair_slew_margin
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+share_tie_cells [lindex $tie_low 0] $tie_max_fanout $tie_reach
+share_tie_cells [lindex $tie_high 0] $tie_max_fanout $tie_reach
+
+# SCAN ENABLE TREE
+# The enable is timed at the 40 ns shift period only, so its fanout tree drops to buffers of drive 2.
+# The electrical repair of the clock-tree stage upsizes any that then miss a limit.
+set db_block [ord::get_db_block]
+set weak_master [[ord::get_db] findMaster sg13g2_buf_2]
+set enable_buffers 0
+set frontier [list [$db_block findNet $scan_enable]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      $inst swapMaster $weak_master
+      incr enable_buffers
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set frontier $next
+}
+puts "scan enable tree: $enable_buffers buffers at drive 2"
+
+# SRAM OUTPUTS
+# Routed loads of the read data nets read up to 1.31 times the placement estimate (runs/run14_calibration.rst),
+# so an output whose estimate is over 64 fF / 1.31 gets a buffer at its pin.
+estimate_parasitics -placement
+buffer_macro_outputs sg13g2_buf_2 $place_macro_output_ff slow
 detailed_placement
 
 # SETUP REPAIR
+hold_back_weak_buffers
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 if {[remove_buffer_chains 4]} {

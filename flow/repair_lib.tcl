@@ -1,4 +1,4 @@
-# Repair procedures of the last ECO rounds on a routed database (flow/fix.tcl, and B0).
+# Repair procedures of the clock-tree and placement stages, and of the B0 rounds on a routed database.
 
 # CLOCK GATES
 # The tree is held for repair, but a held clock gate stops the resizer (RSZ-3006) when it buffers the gate's
@@ -100,8 +100,8 @@ proc split_clock_fanout {max_fanout} {
 }
 
 proc clock_buffer_masters {} {
-  global cts_buffers cts_root_buffer
-  return [lsort -unique [concat $cts_buffers $cts_root_buffer]]
+  global cts_buffers cts_root_buffer cts_sizes
+  return [lsort -unique [concat $cts_buffers $cts_root_buffer $cts_sizes]]
 }
 
 proc cut_loads {loads limit} {

@@ -4,9 +4,9 @@ source $flow_dir/eco_lib.tcl
 source $flow_dir/repair_lib.tcl
 
 # START
-# A0 trims the fixed database; B0 trims its ECO's result with its own constraints, and fills it again.
-set trim_from [expr {[info exists ::env(FLOW_TRIM_FROM)] ? $::env(FLOW_TRIM_FROM) : "fix"}]
-set trim_to [expr {[info exists ::env(FLOW_TRIM_TO)] ? $::env(FLOW_TRIM_TO) : "trim"}]
+# B0 trims its ECO's result with its own constraints, and fills it again.
+set trim_from $::env(FLOW_TRIM_FROM)
+set trim_to $::env(FLOW_TRIM_TO)
 if {[info exists ::env(FLOW_SDC_FUNC)]} {
   set sdc_func $::env(FLOW_SDC_FUNC)
 }

@@ -71,3 +71,14 @@ max = 2328.01
 figure = "die_height_um"
 min = 1561.13
 max = 1561.15
+
+# AREA AND POWER, release 1.1
+# Release 1.0 placed 1,021,551 um2 of standard cells on 708,861 um2 synthesized, and drew 29.99 mW at typical on
+# the workload. Release 1.1 removes a third of what the flow added after synthesis, and 5% of the power.
+[[goal]]
+figure = "cell_area_um2"
+max = 920000.0
+
+[[goal]]
+figure = "power_mw"
+max = 28.5

@@ -14,11 +14,6 @@ set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set dbu [$db_block getDbUnitsPerMicron]
 
-# Clock wires are estimated on the upper layers that the tree routes on.
-foreach corner $corners {
-  set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
-}
-
 # BANDS
 # The bands lie between macro rows R0 and R1 and between R2 and R3; a macro clock pin belongs to the
 # band that its macro faces.
@@ -271,4 +266,65 @@ set tree_nets [concat [lmap trunk [dict values $roots] {$trunk getName}] $head_n
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# FANOUT
+# The builder puts no buffer at the branch points of a short local tree, so the root of a 64-sink group
+# can drive 16 leaf buffers, over the kit's fanout limit of 8. Such a driver is split into copies on its
+# own input, each with at most 8 loads, so the depth of the tree does not change.
+split_clock_fanout $cts_cluster_size
+
+# BUFFER SIZES
+# The trunks keep the builder's strong buffers, which set the insertion delay. Every other clock buffer,
+# those of the local trees and of the ports' feeds, starts at the smallest size and steps up while one
+# of its loads sees more than cts_sink_slew at slow. Upsizing a buffer loads its parent, so the steps
+# repeat until none is needed.
+set size_masters [lmap size $cts_sizes {$master_db findMaster $size}]
+set trunk_buffers [dict create]
+set frontier [dict values $roots]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $cts_sizes || [dict exists $trunk_buffers $inst]} continue
+      dict set trunk_buffers $inst 1
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set frontier $next
+}
+set tree_buffers {}
+foreach net [$db_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ni $cts_sizes || [dict exists $trunk_buffers $inst]} continue
+  lappend tree_buffers $inst
+  $inst swapMaster [lindex $size_masters 0]
+}
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set raised 0
+  foreach inst $tree_buffers {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set size [lsearch -exact $cts_sizes [[$inst getMaster] getName]]
+    if {$worst > $cts_sink_slew && $size < [llength $cts_sizes] - 1} {
+      $inst swapMaster [lindex $size_masters [expr {$size + 1}]]
+      incr raised
+    }
+  }
+  puts "clock: sizing round $round, $raised buffers upsized"
+  if {!$raised} break
+}
+set counts [dict create]
+foreach inst $tree_buffers {
+  dict incr counts [[$inst getMaster] getName]
+}
+puts "clock: [dict size $trunk_buffers] trunk buffers kept, [llength $tree_buffers] other buffers sized, $counts"

@@ -31,11 +31,15 @@ set dont_use {
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 set synth_dont_use [concat $dont_use {sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_dl*}]
-# Electrical repair aims under the limits by these margins, in percent. Routed wires read longer than the
-# placement estimate, which left 48 slew pins and 7 SRAM outputs over their limits at sign-off (run 9);
-# 25% on the 1.2 ns core limit also keeps A0's transitions near B0's 0.9 ns.
-set repair_slew_margin 25
-set repair_cap_margin 20
+# Electrical repair aims under the limits by these margins, in percent, taken from the routed extraction
+# against the estimates of run 13's database (runs/run14_calibration.rst). Against the placement estimate,
+# the 99th percentile of routed pin slew is 1.10 to 1.15 times on nets under 200 um and of driver load
+# 1.17 to 1.26 times on nets under 500 um. Against the global-route estimate, pins near the limit read
+# up to 1.37 times, so global route and the closing round repair at 25%, which also keeps A0's
+# transitions near B0's 0.9 ns.
+set repair_slew_margin 15
+set repair_cap_margin 15
+set route_slew_margin 25
 
 # SYNTHESIS
 set synth_kept_modules {wpc_lane wpc_context wpc_align wpc_regs wpc_reg_cdc wpc_bank_access}
@@ -100,6 +104,10 @@ set region_band_b {{^g_lane\[[23]\]\.u_lane/} {^g_context\[1\]\.u_context/} {^u_
 # PLACEMENT
 set place_density 0.62
 set place_pad_sites 1
+# Tied pins share tie cells within 60 um, at most 8 pins a cell (the kit's fanout limit).
+set tie_max_fanout 8
+set tie_reach 60.0
+set place_macro_output_ff 49.0
 
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_16
@@ -107,6 +115,12 @@ set cts_root_buffer sg13g2_buf_16
 # Repeaters every 120 um made the lane trees 10 to 11 buffers deep and 3.6 ns long at slow; strong
 # buffers every 300 um halve the depth.
 set cts_buffers {sg13g2_buf_16 sg13g2_buf_8}
+# The builder buffers every level with its strongest buffer. Each local-tree buffer is then set to the
+# smallest of these sizes whose loads see at most 0.12 ns of slew at slow, about 80 ps at typical (the
+# tables' slow slews are 1.54 times the typical ones). At 0.16 ns the trees' delays followed their loads
+# and the estimated skew rose from 0.49 to 0.61 ns on run 13's placement; drive 2 did the same.
+set cts_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_sink_slew 0.12
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
@@ -124,6 +138,10 @@ set route_clock_layers Metal3-Metal5
 # everywhere. A region adjustment can only lower capacity, and in the corridors it underflowed (GRT-0114).
 set route_adjustments {Metal2 0.35 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.03
+set groute_buffer_percent 2.0
+# Diodes at 30% under the antenna ratio: at 20%, 24 nets broke it after detailed routing (run 13) and
+# their repair took another routing pass.
+set groute_antenna_margin 30
 set setup_margin 0.0
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
