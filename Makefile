@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route antenna close fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route antenna close trim fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -148,14 +148,23 @@ antenna: $(BUILD)/antenna.odb
 # One round of electrical, setup and hold repair against the routed database's own extraction, with the
 # tree frozen, for what detailed routing changed.
 ECO_LIB := flow/eco_lib.tcl flow/views_lib.tcl flow/views_spef.tcl
-$(BUILD)/close.hash: $(BUILD)/antenna.odb flow/close.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/close.hash: $(BUILD)/antenna.odb flow/close.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING|CLOSING)
 $(BUILD)/close.odb: $(BUILD)/close.hash
 	$(call run_stage,{ FLOW_DB=$(BUILD)/antenna.odb FLOW_SPEF=$(BUILD)/parasitics/antenna $(OPENROAD) flow/views_spef.tcl \
 		&& $(OPENROAD) flow/close.tcl; },close)
 close: $(BUILD)/close.odb
 
-$(BUILD)/fill.hash: $(BUILD)/close.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
+# Routing what the closing round changed can lengthen those nets, so the round is trimmed on its own
+# extraction: slew, SRAM outputs, setup on the failing paths and hold (run 17).
+$(BUILD)/trim.hash: $(BUILD)/close.odb flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+	$(call stamp,ROUTING|CLOSING)
+$(BUILD)/trim.odb: $(BUILD)/trim.hash
+	$(call run_stage,{ FLOW_DB=$(BUILD)/close.odb FLOW_SPEF=$(BUILD)/parasitics/close $(OPENROAD) flow/views_spef.tcl \
+		&& FLOW_TRIM_FROM=close FLOW_TRIM_TO=trim $(OPENROAD) flow/trim.tcl; },trim)
+trim: $(BUILD)/trim.odb
+
+$(BUILD)/fill.hash: $(BUILD)/trim.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/final.odb: $(BUILD)/fill.hash
 	$(call run_stage,$(OPENROAD) flow/fill.tcl,fill)
@@ -359,7 +368,7 @@ $(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl flow/repair_lib.tcl $(ECO_LIB) 
 $(B0)/eco.odb: $(B0)/eco.hash
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) $(OPENROAD) flow/wpc/eco.tcl,eco)
 
-# The ECO's routed result is trimmed like A0: setup that its transition repair cost on long nets, seen
+# The ECO's routed result is trimmed like A0's: setup that its transition repair cost on long nets, seen
 # only once they are routed (run 12), is repaired on its own extraction.
 $(B0)/trim.hash: $(B0)/eco.odb flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
 	$(call stamp,ROUTING|CLOSING)

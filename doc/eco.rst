@@ -97,7 +97,7 @@ The ECO round
 
 Nets that the round repaired are estimated before they are routed, and a long
 one can read far better than it routes. The ECO's result is therefore trimmed
-as A0 is (``flow/trim.tcl`` with the B0 constraints): it is extracted, the nets
+(``flow/trim.tcl`` with the B0 constraints): it is extracted, the nets
 of the paths under 20 ps of setup slack lose their wires, setup and hold are
 repaired on the extraction, and the changed nets are routed again before the
 fill is placed and ``build/b0/final.odb`` is written.
@@ -127,10 +127,24 @@ Checks
   per session as sign-off does. ``make eco-report-bad`` runs it with both
   limits at 0 and expects it to fail.
 * ``signoff/wpc_b0.limits.toml`` holds the budgets as goals on sign-off's
-  frozen figures: at most 1,963 cells added and 1,308 moved, 3% and 2% of
-  A0's 65,440 instances without fill (run 11).
+  frozen figures: cells added and moved as shares of the A0 instances without
+  fill that the ECO started from, at most 3% and 2%.
 * ``scripts/check_hold_cells.py`` on ``build/b0/final.odb`` holds the hold
   buffers, those of the ECO included, under 8% of the cell area.
+
+Equivalence
+-----------
+
+The ``equiv`` check proves B0's netlist equal to A0's synthesized netlist in
+full: every output, every register's next state, clock, edge and reset, and
+every macro input, with ``scan_en`` and ``test_mode`` at 0. The ``rtl`` check,
+which compares the final netlist with the RTL, proves all but 425 of 20,176
+compare points on release 1.0 and covers those by 64 random runs of 20,000
+cycles. They are the Booth-encoded products of the estimate and update lanes
+and the sums behind them, which the proof can't match against the RTL's plain
+partial-product arrays within its conflict limit (run 15). Synthesis without
+Booth encoding completes the proof, at 8.5% more synthesized cell area, which
+the area goal of release 1.1 does not leave, so these points stay open.
 
 Runs
 ----

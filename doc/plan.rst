@@ -470,6 +470,35 @@ raised the synthesized cell area to 708,861 um2 (run 11), so the starting
 utilization reads 52.5% instead of 52%. The design is flat, so no timing across
 levels is needed beyond the block's own sign-off.
 
+Cell area and power
+-------------------
+
+Release 1.0 placed 1,021,551 um2 of standard cells on 708,861 um2
+synthesized, and drew 29.99 mW at typical on the workload. Release 1.1 holds
+the cells to 920,000 um2 and the power to 28.5 mW. We took the area from where
+the flow added it without need (``scripts/area_by_class.py``, run 13):
+
+* Tie cells. Every flop of the kit has a reset pin, so each of the 5,112 flops
+  without reset ties its ``RESET_B`` high, and the macros tie 3,048 test and
+  delay pins. Repair gave each pin a tie cell of its own (8,170 cells, 59,295
+  um2). Pins within 60 um of each other now share one, up to the kit's fanout
+  limit of 8, which leaves about 1,140 cells.
+* Local clock trees. The tree builder buffers every level with its strongest
+  buffer, so 1,611 ``sg13g2_buf_16`` (72,400 um2) clocked the groups and drew
+  13.7 mW. Their buffers are now sized to their loads (Clock tree above).
+* Electrical repair. Release 1.0 repaired slew 25% and capacitance 20% under
+  their limits at every stage. The margins now follow the measured spread of
+  the routed extraction over each estimate (run 14): 15% at placement and the
+  tree, whose estimate reads within 1.15 times on 99% of the nets under
+  200 um, and 25% at global route and in the closing round. Long nets are
+  repeated with drive 8 at most, and the scan enable tree, timed at 40 ns
+  only, with drive 2.
+
+The estimates were fitted to the extraction at the same time (run 14), so
+global route now reads setup within about 0.1 ns of the routed database and
+repairs it there. Detailed routing then starts near closure, and one closing
+round on the routed database replaces release 1.0's three.
+
 Room for B0
 -----------
 
@@ -478,10 +507,12 @@ to 0.9 ns on the routed A0 database, with the clock tree and macros frozen. A0
 leaves the room for it. The bands are about 36% full of cells
 (``reports/regions.rpt``), so delay cells fit beside the macro pins and the
 flops they protect, and the hold cells of A0 take 0.80% of the cell area
-against the 8% budget (run 11). The 3% limit on added cells allows 1,963
-cells. A0's repair rounds aim 30 ps over its hold uncertainty and 25% under
-its 1.2 ns transition limit, so on run 11 the B0 limits found no hold miss at
-any corner and mode and 4 transition pins at 0.96 ns (run 12).
+against the 8% budget (run 11). The 3% limit on added cells allows about
+1,960 cells on release 1.0's instances and 1,750 on release 1.1's, which
+shares its tie cells. A0's global-route and closing repairs aim 30 ps over its
+hold uncertainty and 25% under its 1.2 ns transition limit, so on run 11 the
+B0 limits found no hold miss at any corner and mode and 4 transition pins at
+0.96 ns (run 12).
 
 Releases
 --------

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/views_lib.tcl
 source $flow_dir/eco_lib.tcl
+source $flow_dir/repair_lib.tcl
 
 # A0 closing round on the routed database, timed on its own extraction, with the tree frozen.
 read_libraries
@@ -31,6 +32,17 @@ if {[catch {repair_design -slew_margin $route_slew_margin -cap_margin $repair_ca
   puts "close: repair_design stopped: $message"
 }
 repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent
+
+# On routed nets the resizer can resize and swap pins, but a net that it buffers is estimated from global
+# routes that a fresh session does not hold, and it stops (RSZ-0074). Where setup still fails, the nets of
+# the failing paths lose their wires, so that repair can buffer them on their placement estimate; they
+# keep their extraction until repair changes them, and are routed again below with the rest.
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  unroute_failing_paths 200 $close_setup_margin
+  estimate_parasitics -placement
+  read_parasitics $build/parasitics/antenna $corners
+  repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent -skip_pin_swap
+}
 release_weak_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $close_buffer_percent
 release_clock_tree $held

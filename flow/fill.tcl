@@ -1,6 +1,6 @@
 source [file dirname [info script]]/lib.tcl
 
-load_stage close 1
+load_stage trim 1
 
 filler_placement $filler_cells
 global_connect

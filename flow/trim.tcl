@@ -4,7 +4,7 @@ source $flow_dir/eco_lib.tcl
 source $flow_dir/repair_lib.tcl
 
 # START
-# B0 trims its ECO's result with its own constraints, and fills it again.
+# A0 trims its closed database; B0 trims its ECO's result with its own constraints, and fills it again.
 set trim_from $::env(FLOW_TRIM_FROM)
 set trim_to $::env(FLOW_TRIM_TO)
 if {[info exists ::env(FLOW_SDC_FUNC)]} {
@@ -34,9 +34,20 @@ estimate_parasitics -placement
 read_parasitics $build/parasitics/$trim_from $corners
 
 # REPAIR
+# Routing the nets that the last round changed can lengthen them: SRAM outputs and slews are repaired
+# again on the extraction before setup and hold.
 set held [freeze_clock_tree]
 set held [free_clock_gates $held]
+buffer_macro_outputs sg13g2_buf_2 $trim_macro_output_ff slow
+hold_back_weak_buffers
+if {[catch {repair_design -slew_margin $trim_slew_margin -cap_margin $repair_cap_margin} message]} {
+  if {![string match "*RSZ-3006*" $message]} {
+    error $message
+  }
+  puts "trim: repair_design stopped: $message"
+}
 repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent -skip_pin_swap
+release_weak_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $close_buffer_percent
 release_clock_tree $held
 report_timing_summary trim_repaired

@@ -134,3 +134,21 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout)
      - 65,435 / 1,021,551; B0 35 added, 20 moved; B0 setup +0.033, hold +0.031
      - :doc:`run13_release`
+   * - 14
+     - b0df8bf (run 13's databases)
+     - analysis: estimates against extraction, local clock tree sizes on run 13's placement
+     - -1.000 global route, -0.554 fitted, -0.412 extracted (flow)
+     - 
+     - 
+     - 
+     - clock tree 72,400 to 28,500 um2 (trial)
+     - :doc:`run14_calibration`
+   * - 15
+     - b0df8bf, synthesis variants
+     - analysis: RTL check on synthesized netlists
+     - 
+     - 
+     - 
+     - 
+     - 425 compare points on random cycles; 0 without Booth at +58,000 um2
+     - :doc:`run15_equivalence`

@@ -11,12 +11,14 @@ uncertainty_ns = [0.06, 0.22]  # hold at slow and fast, setup
 # The B0 constraints set 0.9 on the design, and the electrical check holds every net to it.
 
 # ECO BUDGET
-# At most 3% of the A0 instances added and 2% moved. A0 (run 11) holds 65,440 instances without fill,
-# so the budgets are 1,963 added and 1,308 moved.
+# At most 3% of the A0 instances added and 2% moved, as shares of the A0 instances without fill that the
+# ECO started from, so that the budgets follow the A0 build.
 [[goal]]
-figure = "cells_added"
-max = 1963
+figure = "cells_added_share"
+value = "cells_added / (placed_cells - cells_added + cells_removed)"
+max = 0.03
 
 [[goal]]
-figure = "cells_moved"
-max = 1308
+figure = "cells_moved_share"
+value = "cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 0.02

@@ -149,6 +149,10 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The closing round on the routed database repairs against its extraction with a little margin.
 set close_setup_margin 0.02
 set close_buffer_percent 2.0
+# The trim round after it repairs what routing the closing round's changes broke, 15% under the slew
+# limit as B0's ECO does, and SRAM outputs over 80% of their 64 fF at the pin.
+set trim_slew_margin 15
+set trim_macro_output_ff 51.0
 
 # CHECKS
 # Placement repair builds fanout trees from drive-4 buffers and repairs setup, which took the placed
