@@ -326,7 +326,8 @@ lane has 20 to 22 gates (three of them for its macros), and the design 99 heads
 on ``clk`` and 2 on ``reg_clk``.
 
 The insertion delay at slow follows from the depth. The figures are the
-clock-tree stage's placement estimate in run 11:
+global-route estimate of run 16, whose clock wires read within 0.02 ns of the
+extraction at the median (run 14):
 
 .. list-table::
    :header-rows: 1
@@ -334,21 +335,23 @@ clock-tree stage's placement estimate in run 11:
    * - segment
      - delay at slow (ns)
    * - port buffer and feed to the trunk's root
-     - 0.47
+     - 0.73
    * - trunk root and H-tree to a head
-     - 0.86 to 0.92
+     - 0.83 to 0.96
    * - head (gate copy or buffer)
-     - 0.18 to 0.25
-   * - local tree to the sink
-     - 0.33 to 0.52
+     - 0.19 to 0.30
+   * - local tree to the sink, two to four levels
+     - 0.37 to 0.78
    * - total, against the 3.0 ns cap
-     - 1.88 to 2.16
+     - 2.05 to 2.53
 
-The spread comes from the trunk's ends (0.06 ns) and the heads' loads and the
-groups' extents, about 0.3 ns in all against the 0.7 ns skew target. The
-macros come out about 0.1 ns ahead of their lanes' registers, which favours
-the read path. The tree is judged at the clock-tree stage with the project's
-clock check at slow, typical and fast in both modes.
+The spread comes from the trunk's ends, the heads' loads and the groups'
+extents. The ungated groups of a band are few and long, so their local trees
+are the deepest and their sinks the latest, about 0.45 ns in all against the
+0.7 ns skew target. The tree is judged at the clock-tree stage with the
+project's clock check at slow, typical and fast in both modes
+(``build/wpc/reports/clock_cts.rpt``, run 16: insertion 2.496 ns and skew
+0.446 ns at slow).
 
 Resets
 ~~~~~~

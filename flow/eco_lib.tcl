@@ -116,11 +116,13 @@ proc route_changed {report} {
 
 # ANTENNAS
 # Rerouted nets can break the ratio again, so each round of diodes is followed by another routing pass.
+# Diodes go in with the global-route stage's margin under the ratio: without one, each routing pass of
+# run 16 left 1 to 15 nets for another round.
 proc repair_eco_antennas {rounds report} {
-  global build
+  global build antenna_margin
   for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
     set before [cell_masters]
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
     legalize $before
     detailed_route -output_drc $build/reports/${report}_antenna.drc.rpt -droute_end_iter 64 -verbose 1
   }

@@ -24,7 +24,7 @@ check_placement
 global_route -end_incremental -allow_congestion
 
 # Diodes where the global routes break the antenna ratio, before detailed routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $groute_antenna_margin
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 detailed_placement
 check_placement
 

@@ -48,7 +48,7 @@ if {[catch {repair_design -slew_margin $trim_slew_margin -cap_margin $repair_cap
 }
 repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent -skip_pin_swap
 release_weak_buffers
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $close_buffer_percent
+repair_timing -hold -hold_margin $trim_hold_margin -max_buffer_percent $close_buffer_percent
 release_clock_tree $held
 report_timing_summary trim_repaired
 

@@ -141,7 +141,7 @@ set hold_margin 0.03
 set groute_buffer_percent 2.0
 # Diodes at 30% under the antenna ratio: at 20%, 24 nets broke it after detailed routing (run 13) and
 # their repair took another routing pass.
-set groute_antenna_margin 30
+set antenna_margin 30
 set setup_margin 0.0
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -153,6 +153,9 @@ set close_buffer_percent 2.0
 # limit as B0's ECO does, and SRAM outputs over 80% of their 64 fF at the pin.
 set trim_slew_margin 15
 set trim_macro_output_ff 51.0
+# Its hold repair aims 60 ps over the uncertainty: the routing after it took 50 ps of hold from an SRAM data
+# input at fast, to -16 ps (run 16).
+set trim_hold_margin 0.06
 
 # CHECKS
 # Placement repair builds fanout trees from drive-4 buffers and repairs setup, which took the placed

@@ -18,62 +18,38 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.0 is commit b328bdf.** Run 13 ran `make signoff
-SIGNOFF_RECORD=--record` at that commit in a fresh clone with an empty build
-folder: one make call built A0 from the RTL to GDS (3.3 hours at 8 threads),
-signed it off beside the B0 ECO, signed off B0 beside the project's own checks,
-and built the hand-off views of both revisions (`build/views/`, not
-committed).
+**Release 1.0 is commit b328bdf** and stays the signed-off release: run 13 ran
+`make signoff` at that commit from a clean checkout, and both revisions gave
+SIGNOFF PASS (`runs/run13_release.rst`).
 
-**A0 is signed off**: `SIGNOFF PASS wpc: 29 passed` (setup +0.031 ns at slow
-with 220 ps uncertainty, hold +0.041 ns at fast), and `runs/signoff.csv` holds
-that run's figures. Every own check passes on it: four-state, macro-pin
-resets, scan shift through all nine chains, hold cells, TopMetal2 and the
-clock check. The clock check failed in the make run itself for a defect of the
-`signoff` target, which passed it an empty extraction path (`:=` read B0's
-folder before it was set); 24df3ea fixes the target, and the check, run on the
-same database with the extraction it names, passes (insertion 2.505 ns, skew
-0.494 ns at slow). Only the Makefile's `signoff` and `ci` targets and the CI's
-stitch script differ between b328bdf and the commits after it, besides
-documents and records.
+**Release 1.1 is in progress.** It recovers area and power against two new
+goals in `signoff/wpc.limits.toml` (standard cells at most 920,000 um2, power
+at most 28.5 mW on the workload) and closes setup before detailed routing.
+Tie cells are shared by up to 8 pins within 60 um, the local clock trees are
+sized to their loads, electrical repair margins follow the measured spread of
+the extraction over each estimate, the wire estimates are fitted to the
+extraction, and global route repairs setup (doc/plan.rst, Cell area and
+power; runs 14 and 15). Release 1.1 is not signed off yet:
 
-**B0 is signed off**: the same run's `signoff run signoff/wpc_b0.toml` gave
-`SIGNOFF PASS wpc_b0: 31 passed` (setup +0.033 ns at slow, hold +0.031 ns at
-fast with 60 ps uncertainty, no core transition over 0.9 ns, clock tree,
-logic, ports, pins and outline frozen, equivalence with A0's synthesized
-netlist, and `record` within 2% of the B0 row of run 12). The ECO added 35
-cells, moved 20 and resized 27, within its budgets (ECO report), and B0's own
-checks pass: ECO report and its bad input, clock, scan, hold cells,
-TopMetal2.
+* Run 17, `make signoff SIGNOFF_FLAGS=--record` at 45959b7 from a clean
+  checkout, met both goals (899,895 um2 and 22.78 mW) and passed every A0
+  check but two. Its single closing round left 16 slew pins over 1.2 ns, one
+  SRAM output at 72 fF and setup at -0.069 ns, all on nets that the round
+  rerouted (`runs/run17_record.rst`). Its B0, built on that A0, ended with one
+  transition pin over 0.9 ns in the flow's figures.
+* 8ca05d5 and the commits after it give the closing round a second repair on
+  the failing paths' unrouted nets and restore a trim round for A0, with slew
+  and SRAM-output repair in it. Run 16 built A0 with these scripts from run
+  17's global route (stage by stage, not from a clean checkout):
+  RUN16_SUMMARY
+* B0 has not been built on run 16's A0, and `make signoff` has not been run on
+  the current commit. The 425 compare points of the RTL check that rest on
+  random cycles stay open (run 15); equivalence of the final netlists with the
+  synthesized one is a full proof in both revisions.
 
-The make call itself ended with an error: the target's shell stops at the
-first failing command, so after the clock check's failure it left without
-waiting, and B0's sign-off went on alone to the PASS above
-(`build/checks/signoff_b0.log`). a997067 makes the target wait for both runs
-and report each. `make signoff` has not been run whole since those two fixes.
-
-| target | limit | A0 measured | B0 measured | commit, run |
+| target | limit | release 1.0 A0 (run 13) | release 1.1 A0 | release 1.0 B0 (run 13) |
 |---|---|---|---|---|
-| throughput | 547.9 Msample/s | 547.95 Msample/s (bench, RTL and netlist) |  | b328bdf, run 13 |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.031 ns (sign-off) | +0.033 ns (sign-off) | b328bdf, run 13 |
-| hold WNS, 40 ps (A0) and 60 ps (B0) uncertainty | >= 0 | +0.041 ns fast, +0.073 typical, +0.124 slow (sign-off) | +0.031 ns fast, +0.073 typical, +0.126 slow (sign-off) | b328bdf, run 13 |
-| max transition, core | 1.2 ns (A0), 0.9 ns (B0) | met (sign-off) | met at 0.9 ns (sign-off); 8 pins over it before the ECO (ECO report) | b328bdf, run 13 |
-| capacitance, fanout (8, clocks too) | Liberty, SDC | met (sign-off) | met (sign-off) | b328bdf, run 13 |
-| clock insertion delay | <= 3.0 ns | 2.505 ns slow, latest sink (own check, extracted); 2.192 ns mean (sign-off) | frozen tree; 2.505 ns (own check) | b328bdf, run 13 |
-| clock skew | <= 0.7 ns | 0.494 ns slow, 0.322 typical, 0.225 fast (own check); 0.430 ns (sign-off) | frozen tree; 0.493 ns slow (own check) | b328bdf, run 13 |
-| clock-pin slew, typical; port registers from the clk mean | <= 150 ps; <= 0.5 ns | 61 ps; 0.187 ns (sign-off) | 66 ps; 0.186 ns (sign-off) | b328bdf, run 13 |
-| hold cells | < 8% of cell area | 0.80% (own check) | 0.81% (ECO report, own check) | b328bdf, run 13 |
-| static IR drop | <= 3% per rail | 0.15% (sign-off, worst rail) | 0.15% (sign-off) | b328bdf, run 13 |
-| power on the workload |  | 29.99 mW at typical, 14.23 mW of it in the clock network (sign-off) | 29.99 mW (sign-off) | b328bdf, run 13 |
-| DRC | clean | clean, every deck but density (sign-off, 4778 s) | clean (sign-off) | b328bdf, run 13 |
-| LVS, routing, antenna, parasitics | clean | clean, 0 router violations (sign-off) | clean (sign-off) | b328bdf, run 13 |
-| equivalence, gate-level simulation, RTL | pass | pass (sign-off) | pass, against A0's synthesized netlist (sign-off) | b328bdf, run 13 |
-| mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) (sign-off) |  | b328bdf, run 13 |
-| scan shift, nine chains | pass | pass, 5,436 flops (own check) | pass (own check) | b328bdf, run 13 |
-| TopMetal2 free, macro-pin resets | pass | pass (own checks) | TopMetal2 free (own check) | b328bdf, run 13 |
-| outline | die 2328.00 x 1561.14 um | as declared (sign-off goals) | frozen (sign-off) | b328bdf, run 13 |
-| cells added, moved by the ECO | <= 1,963, <= 1,308 |  | 35 added, 20 moved, 27 resized (ECO report); goals met (sign-off) | b328bdf, run 13 |
-| cells (DERIV_TAPS 3) | plan 32,000, ceiling 64,000 | 47,298 logic cells of 50,331 synthesized; 65,435 placed (sign-off) |  | b328bdf, run 13 |
+RUN16_TABLE
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
 die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
