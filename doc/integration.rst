@@ -13,7 +13,7 @@ Views
 -----
 
 ``make views`` writes both revisions, ``make views-a0`` and ``make views-b0``
-one each. A0 is written from ``build/wpc/final.odb`` (the closed, filled A0
+one each. A0 is written from ``build/wpc/final.odb`` (the trimmed, filled A0
 database) and B0 from ``build/b0/final.odb`` (the ECO's result, trimmed and
 filled). Each timing model is written in a session with only its corner's
 Liberty and SPEF loaded, from the functional SDC of its revision.

@@ -530,3 +530,13 @@ fixed in 24df3ea, and passes on the same database with the path given. The
 commits after b328bdf change the Makefile's ``signoff`` and ``ci`` targets,
 the CI's stitch script, documents and records, and none of the RTL,
 constraints, settings or stage scripts that build A0 and B0.
+
+Release 1.1 recovers area and power against two goals added to the limits:
+at most 920,000 um2 of standard cells and 28.5 mW on the workload (Cell area
+and power above). Run 17 built 45959b7 from a clean checkout and met both
+(899,895 um2 and 22.78 mW), but its single closing round left setup and slew
+misses on the nets it rerouted. The closing round now repairs the failing
+paths again on their unrouted nets and is followed by a trim round, and run
+16 closed A0's setup with them. Release 1.1 is not signed off: B0 has not
+been rebuilt on that A0, ``make signoff`` has not been run on the current
+commit, and the README lists what run 16 left open.

@@ -56,11 +56,7 @@ proc split_clock_fanout {max_fanout} {
   set db_block [ord::get_db_block]
   set copies 0
   set changed {}
-  foreach net [$db_block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
+  foreach {net inst} [clock_net_drivers] {
     if {![[$inst getMaster] isCoreAutoPlaceable] || [[$inst getMaster] getName] ni [clock_buffer_masters]} continue
     set loads {}
     foreach iterm [$net getITerms] {
@@ -97,6 +93,18 @@ proc split_clock_fanout {max_fanout} {
   global_connect
   puts "repair: $copies clock buffer copies split drivers over a fanout of $max_fanout"
   return $changed
+}
+
+# Each clock net with a cell driving it, and that cell
+proc clock_net_drivers {} {
+  set pairs {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend pairs $net [$driver getInst]
+  }
+  return $pairs
 }
 
 proc clock_buffer_masters {} {

@@ -82,6 +82,54 @@ local tree and captures in the correlation sum on a gated one, 0.18 ns
 earlier. The ``A_DOUT[3]`` net had read under 49 fF at placement and was not
 buffered there.
 
+The rest of the run's figures, with release 1.0's (run 13) beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 17
+   * - power on the workload, typical (mW)
+     - 29.99
+     - 22.78
+   * - clock network
+     - 14.23
+     - 7.25
+   * - registers (sequential)
+     - 11.12
+     - 11.06
+   * - combinational
+     - 4.16
+     - 3.99
+   * - macros
+     - 0.48
+     - 0.48
+   * - clock latency, mean at slow (ns)
+     - 2.19
+     - 2.09
+   * - clock skew, sign-off (ns)
+     - 0.430
+     - 0.380
+   * - clock-pin slew, typical (ps)
+     - 61
+     - 74
+   * - port registers from the clk mean (ns)
+     - 0.187
+     - 0.140
+   * - hold WNS at fast (ns)
+     - +0.041
+     - +0.009
+   * - static IR drop, worst rail
+     - 0.15%
+     - 0.09%
+   * - DRC (s)
+     - clean (4778)
+     - clean (5165)
+   * - RTL compare points on random cycles
+     - 425 of 20,176
+     - 422 of 20,176
+
 So one round does not close A0 here. The next commit gives the closing round a
 second repair on the failing paths' unrouted nets, as B0's ECO does, and
 restores a trim round after it that repairs slew, SRAM outputs, setup and hold
@@ -127,3 +175,30 @@ and the difference under scan):
    * - total (sign-off's cell_area_um2)
      - 1,021,551
      - 899,895
+
+B0 on run 17's A0
+-----------------
+
+``make -j 2 b0`` ran beside A0's sign-off: ECO 1,877 s, trim 1,854 s. At the
+B0 limits the A0 database started with 150 transition pins over 0.9 ns at
+slow (release 1.0: 8), one SRAM output over its capacitance and one hold miss
+at fast. ``scripts/eco_report.py``::
+
+   cells        count    share    limit
+   start        58113
+   added           99    0.17%    3.00%
+   removed          2    0.00%
+   resized         67    0.12%
+   moved           34    0.06%    2.00%
+   hold cells     493    0.89%    8.00% of 902152 um2 standard-cell area
+
+   mode/corner    figure                        start      final
+   func/slow      setup WNS (ns)               -0.069      0.020
+   func/slow      transition violations           150          1
+   func/fast      hold WNS (ns)                -0.011      0.030
+
+B0's trim closed the setup that A0 had missed. Its sign-off passed every check
+run before the decks but one: ``electrical`` found one pin at 0.9003 ns
+against 0.9 ns (``g_lane[3].u_lane/_16398_/A``), which the trim round of
+8ca05d5, with slew repair in it, is there to catch. With 58,113 start
+instances the 3% and 2% budgets are 1,743 and 1,162 cells.

@@ -295,11 +295,7 @@ while {[llength $frontier]} {
   set frontier $next
 }
 set tree_buffers {}
-foreach net [$db_block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
+foreach {net inst} [clock_net_drivers] {
   if {[[$inst getMaster] getName] ni $cts_sizes || [dict exists $trunk_buffers $inst]} continue
   lappend tree_buffers $inst
   $inst swapMaster [lindex $size_masters 0]
