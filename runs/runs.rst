@@ -152,3 +152,21 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 
      - 425 compare points on random cycles; 0 without Booth at +58,000 um2
      - :doc:`run15_equivalence`
+   * - 16
+     - 45959b7 to the routed database, 8ca05d5 after it
+     - A0 sign-off of the closed and trimmed database: one hold endpoint at -0.016 ns (fast), every other check passed, area 900,508 um2 and power 22.78 mW
+     - -0.235 routed, +0.024 trimmed (flow); +0.021 / 0 (sign-off)
+     - -0.016 (fast, sign-off)
+     - 0
+     - 0 (router), clean (KLayout)
+     - 900,508
+     - :doc:`run16_closing`
+   * - 17
+     - 45959b7
+     - make signoff from a clean checkout: A0 failed slack and electrical after its one closing round; B0 on it failed one transition pin by 0.3 ps
+     - -0.119 at global route (flow); -0.069 / -0.145 (sign-off)
+     - +0.009 (fast, sign-off)
+     - 0
+     - 0 (router), clean (KLayout)
+     - 58,113 / 899,895; B0 99 added, 34 moved; B0 setup +0.020
+     - :doc:`run17_record`

@@ -1,18 +1,18 @@
 name,figure,value
 wpc,bench_msamples_per_s,547.945
-wpc,cell_area_um2,1.02155e+06
+wpc,cell_area_um2,900508
 wpc,core_area_um2,3.55052e+06
 wpc,die_area_um2,3.63433e+06
-wpc,excepted_endpoints,1684
+wpc,excepted_endpoints,1682
 wpc,exceptions,12
-wpc,hold_slack_ns,0.040608
+wpc,hold_slack_ns,-0.016342
 wpc,max_delays_ns,57.3
 wpc,period_ns,7.3
-wpc,power_mw,29.9854
-wpc,setup_slack_ns,0.030935
+wpc,power_mw,22.785
+wpc,setup_slack_ns,0.020624
 wpc,synth_cells,50331
-wpc,timed_endpoints,23896
-wpc,wire_length_um,3.99325e+06
+wpc,timed_endpoints,23895
+wpc,wire_length_um,3.9021e+06
 wpc_b0,bench_msamples_per_s,547.945
 wpc_b0,cell_area_um2,1.02229e+06
 wpc_b0,core_area_um2,3.55052e+06
