@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route antenna close trim fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route close trim fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -138,20 +138,14 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
 route: $(BUILD)/route.odb
 
-$(BUILD)/antenna.hash: $(BUILD)/route.odb flow/antenna.tcl $(ROUTING) $(FLOW_LIB) FORCE
-	$(call stamp,ROUTING)
-$(BUILD)/antenna.odb: $(BUILD)/antenna.hash
-	$(call run_stage,$(OPENROAD) flow/antenna.tcl,antenna)
-antenna: $(BUILD)/antenna.odb
-
 # CLOSING ROUND
-# One round of electrical, setup and hold repair against the routed database's own extraction, with the
-# tree frozen, for what detailed routing changed.
+# One round of antenna, electrical, setup and hold repair against the routed database's own extraction,
+# with the tree frozen, for what detailed routing changed.
 ECO_LIB := flow/eco_lib.tcl flow/views_lib.tcl flow/views_spef.tcl
-$(BUILD)/close.hash: $(BUILD)/antenna.odb flow/close.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/close.hash: $(BUILD)/route.odb flow/close.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING|CLOSING)
 $(BUILD)/close.odb: $(BUILD)/close.hash
-	$(call run_stage,{ FLOW_DB=$(BUILD)/antenna.odb FLOW_SPEF=$(BUILD)/parasitics/antenna $(OPENROAD) flow/views_spef.tcl \
+	$(call run_stage,{ FLOW_DB=$(BUILD)/route.odb FLOW_SPEF=$(BUILD)/parasitics/route $(OPENROAD) flow/views_spef.tcl \
 		&& $(OPENROAD) flow/close.tcl; },close)
 close: $(BUILD)/close.odb
 

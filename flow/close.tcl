@@ -5,13 +5,13 @@ source $flow_dir/repair_lib.tcl
 
 # A0 closing round on the routed database, timed on its own extraction, with the tree frozen.
 read_libraries
-read_db $build/antenna.odb
+read_db $build/route.odb
 source $flow_dir/routing_layers.tcl
 # Placement estimates first, so that the resizer can estimate the nets that it changes; the
 # extraction then annotates every routed net.
 set_parasitics
 estimate_parasitics -placement
-read_parasitics $build/parasitics/antenna $corners
+read_parasitics $build/parasitics/route $corners
 set ::clock_tree_built 1
 read_constraints
 apply_dont_use
@@ -20,6 +20,15 @@ report_timing_summary close_start
 set start_masters [cell_masters]
 set start_connections [net_connections]
 set start_places [cell_places]
+
+# ANTENNAS
+# Diodes for what detailed routing left over the ratio go in before repair, so that their nets are routed
+# again in the round's one routing pass with the repaired ones, and repair times their load. A stage of its
+# own cost two more passes over the block (1,502 s in run 17).
+set antenna_nets [check_antennas -report_file $build/reports/route_antenna.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
+}
 
 # REPAIR
 set held [freeze_clock_tree]
@@ -40,7 +49,7 @@ repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $clos
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
   unroute_failing_paths 200 $close_setup_margin
   estimate_parasitics -placement
-  read_parasitics $build/parasitics/antenna $corners
+  read_parasitics $build/parasitics/route $corners
   repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent -skip_pin_swap
 }
 release_weak_buffers
@@ -52,6 +61,6 @@ report_timing_summary close_repaired
 legalize $start_masters
 if {[unroute_changed $start_masters $start_connections $start_places]} {
   route_changed close
-  repair_eco_antennas 3 close
 }
+repair_eco_antennas 3 close
 save_stage close
