@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, and only
 faults shown by a concrete failing case were kept. The table gives each case,
-what we changed, and the test or run that covers it. Cases 13 to 15 come from
+what changed, and the test or run that covers it. Cases 13 to 15 come from
 a second reading of the plan.
 
 .. list-table::

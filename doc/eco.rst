@@ -109,8 +109,8 @@ whole global route of the block takes about a minute and leaves the wires of
 unchanged nets as they are, so the script uses that.
 
 ``make b0`` copies the A0 database, extracts it, runs the round and the trim,
-extracts the result, writes the GDS and runs ``scripts/eco_report.py``. We
-keep the copy beside the result, so that ``[frozen]`` compares with exactly
+extracts the result, writes the GDS and runs ``scripts/eco_report.py``. The
+copy stays beside the result, so that ``[frozen]`` compares with exactly
 what the round read.
 
 Checks

@@ -16,7 +16,7 @@ competing requests are given in :doc:`interface`.
 Readback model
 --------------
 
-Decisions are bits ``a[k]``. We use the NRZ value ``x[k] = 2a[k] - 1`` and the
+Decisions are bits ``a[k]``. The NRZ value is ``x[k] = 2a[k] - 1`` and the
 transition ``b[k] = a[k] - a[k-1]`` (-1, 0 or +1). The pattern of sample ``k`` is
 the eight preceding decisions, ``p[k] = {a[k-8], ..., a[k-1]}``, with ``a[k-1]``
 in bit 0 and ``a[k-8]`` in bit 7.
@@ -295,7 +295,7 @@ is ``scan_en``.
 Clock tree
 ~~~~~~~~~~
 
-We build the tree by script to one structure for every sink, rather than
+The tree is built by script to one structure for every sink, rather than
 leave the balance of gated against ungated branches to the tree builder:
 
 * Each clock port drives a ``sg13g2_buf_16`` at its pin. It feeds the root of
@@ -404,7 +404,7 @@ Sizing
 correlation, and so moves the cell count most. The plan put it at 4 and allowed
 3 to 5 after trial synthesis. The first full synthesis counted 47,892 cells at
 4 (without synthesis buffers and ties), each tap costing about 1,550 cells per
-lane, so we build at 3, the value nearest the planned 32,000 cells. The counts
+lane, so the block is built at 3, the value nearest the planned 32,000 cells. The counts
 for each value are recorded in ``runs/``. The design stays above the plan
 because the forwarding storage and the multipliers are larger than the plan
 assumed; nothing was added or removed to move the count.
@@ -478,7 +478,7 @@ Cell area and power
 
 Release 1.0 placed 1,021,551 um2 of standard cells on 708,861 um2
 synthesized, and drew 29.99 mW at typical on the workload. Release 1.1 holds
-the cells to 920,000 um2 and the power to 28.5 mW. We took the area from where
+the cells to 920,000 um2 and the power to 28.5 mW. The area comes from where
 the flow added it without need (``scripts/area_by_class.py``, run 13):
 
 * Tie cells. Every flop of the kit has a reset pin, so each of the 5,112 flops

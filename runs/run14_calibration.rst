@@ -1,16 +1,16 @@
 Run 14: estimates against extraction, and the local clock trees
 ===============================================================
 
-No build. We read run 13's databases (release 1.0) to find where the flow's
-estimates part from the routed extraction, and tried the clock tree's buffer
-sizes on run 13's placement. The results set the wire RC of ``set_parasitics``
+No build. Run 13's databases (release 1.0) were read to find where the flow's
+estimates part from the routed extraction, and the clock tree's buffer sizes
+were tried on run 13's placement. The results set the wire RC of ``set_parasitics``
 (``flow/lib.tcl``), the repair margins and the tree's sizing step
 (``flow/wpc/setup.tcl``, ``flow/wpc/clock.tcl``).
 
 Layer RC
 --------
 
-We fitted per-layer resistance and capacitance by least squares over 31,117
+Per-layer resistance and capacitance were fitted by least squares over 31,117
 routed nets of 20 um or more of run 13's ``antenna.odb``, with layer lengths
 and via counts from the wires and totals from its nominal extraction. Nets
 that run 90% on one layer and over 100 um confirm the capacitance fit.
@@ -132,8 +132,8 @@ strongest of the list, so run 13's tree held 1,611 ``sg13g2_buf_16``
 (72,400 um2 with the gates), which drew 13.7 mW of the block's 29.99 mW on the
 workload (``power/instances.tsv`` of run 13's sign-off). Its
 ``-sink_clustering_buffer`` and a second call for the head nets did not help:
-the first was ignored, the second stopped with CTS-0065. We keep the builder's
-trunks and size each local-tree buffer after it, from the smallest size up,
+the first was ignored, the second stopped with CTS-0065. The builder's
+trunks stay, and each local-tree buffer is sized after it, from the smallest size up,
 until its loads see at most a given slew at slow (placement estimate, run 13's
 ``place.odb``, flow values of run 13; clock check at slow):
 

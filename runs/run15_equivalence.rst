@@ -13,7 +13,7 @@ simulated. The ``equiv`` check (final netlist against the synthesized one) is
 a full proof in both revisions, so B0 is proved equal to the netlist it was
 made from. What is open is the step from the RTL to the synthesized netlist.
 
-We ran ``signoff run signoff/wpc.toml --only rtl`` on databases made from
+``signoff run signoff/wpc.toml --only rtl`` ran on databases made from
 synthesized netlists alone (read, link, write), which repeats run 13's result
 on its own netlist (426 of 20140 points), and on synthesis variants.
 
@@ -91,7 +91,7 @@ and the synthesized slack slightly better on the product and error registers.
 It costs 58,000 um2 (8.5% of the synthesized cell area, 6,653 cells), all in
 the four lanes' multipliers. The release 1.1 goal of 920,000 um2 of placed
 cells is about 100,000 um2 under release 1.0, so this change would take more
-than half of what the area work recovers. We keep Booth encoding, and the 425
+than half of what the area work recovers. Booth encoding stays, and the 425
 points stay open: they are listed with this cause in the README and in
 ``doc/eco.rst``. A Brent-Kung adder map in place of Kogge-Stone saved 24,000
 um2 on the variant without Booth; its effect on the forwarding loop was not

@@ -170,3 +170,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout)
      - 58,113 / 899,895; B0 99 added, 34 moved; B0 setup +0.020
      - :doc:`run17_record`
+   * - 18
+     - 914f363, trim stage on run 16's closed database
+     - trial: trim round at 60 ps hold margin, sign-off timing groups only; every timing item passed
+     - -0.051 at trim start, +0.024 trimmed (flow); +0.015 / 0 (sign-off)
+     - +0.044 (fast, sign-off)
+     - 0
+     - not run
+     - 
+     - :doc:`run18_trim_margin`
