@@ -7,6 +7,20 @@ source $flow_dir/repair_lib.tcl
 read_libraries
 read_db $build/route.odb
 source $flow_dir/routing_layers.tcl
+set start_masters [cell_masters]
+set start_connections [net_connections]
+set start_places [cell_places]
+
+# ANTENNAS
+# Diodes for what detailed routing left over the ratio go in first, so that their nets are routed
+# again in the round's one routing pass with the repaired ones, and repair times their load. A stage of its
+# own cost two more passes over the block (1,502 s in run 17). They come before the parasitics are set up:
+# repaired after them, the resizer stopped on the parasitics' state (EST-0104, run 19).
+set antenna_nets [check_antennas -report_file $build/reports/route_antenna.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
+}
+
 # Placement estimates first, so that the resizer can estimate the nets that it changes; the
 # extraction then annotates every routed net.
 set_parasitics
@@ -16,19 +30,6 @@ set ::clock_tree_built 1
 read_constraints
 apply_dont_use
 report_timing_summary close_start
-
-set start_masters [cell_masters]
-set start_connections [net_connections]
-set start_places [cell_places]
-
-# ANTENNAS
-# Diodes for what detailed routing left over the ratio go in before repair, so that their nets are routed
-# again in the round's one routing pass with the repaired ones, and repair times their load. A stage of its
-# own cost two more passes over the block (1,502 s in run 17).
-set antenna_nets [check_antennas -report_file $build/reports/route_antenna.rpt]
-if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
-}
 
 # REPAIR
 set held [freeze_clock_tree]
