@@ -93,6 +93,21 @@ proc unroute_changed {masters connections places} {
       }
     }
   }
+  # Wires kept aside by unroute_failing_paths go back on the nets that did not change.
+  if {[info exists ::parked_wires]} {
+    set restored 0
+    dict for {name wire} $::parked_wires {
+      set net [$db_block findNet $name]
+      if {$net ne "NULL" && ![dict exists $changed $name] && [$net getWire] eq "NULL"} {
+        $wire attach $net
+        incr restored
+      } else {
+        odb::dbWire_destroy $wire
+      }
+    }
+    unset ::parked_wires
+    puts "eco: $restored unchanged nets of the failing paths keep their wires"
+  }
   set destroyed 0
   foreach name [dict keys $changed] {
     set wire [[$db_block findNet $name] getWire]

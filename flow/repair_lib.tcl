@@ -130,7 +130,9 @@ proc cut_loads {loads limit} {
 
 # FAILING PATHS
 # The data nets of the paths with less than margin of setup slack lose their wires, clock nets aside.
-proc unroute_failing_paths {count margin} {
+# With park, the wires are kept aside instead, and unroute_changed gives each net that repair left as it
+# was its own wire back, so that only changed nets are routed again.
+proc unroute_failing_paths {count margin {park 0}} {
   set db_block [ord::get_db_block]
   set nets [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $count -slack_max $margin] {
@@ -142,13 +144,18 @@ proc unroute_failing_paths {count margin} {
       dict set nets [$db_net getName] $db_net
     }
   }
-  set destroyed 0
+  set unrouted 0
   dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {$park} {
+      $wire detach
+      dict set ::parked_wires $name $wire
+    } else {
+      odb::dbWire_destroy $wire
     }
+    incr unrouted
   }
-  puts "repair: $destroyed nets of paths under $margin ns of setup slack unrouted"
+  puts "repair: $unrouted nets of paths under $margin ns of setup slack unrouted[expr {$park ? ", wires kept aside" : ""}]"
   return [dict values $nets]
 }

@@ -10,6 +10,9 @@ set trim_to $::env(FLOW_TRIM_TO)
 if {[info exists ::env(FLOW_SDC_FUNC)]} {
   set sdc_func $::env(FLOW_SDC_FUNC)
 }
+# B0's rounds keep the wires of the failing paths' nets that they leave as they were: routed afresh, the
+# 154 unchanged nets of a trial cost 59 ps of setup (run 20). A0's round stays as run 19 built it.
+set b0 [expr {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b0"}]
 read_libraries
 read_db $build/$trim_from.odb
 remove_fillers
@@ -28,7 +31,7 @@ set ::clock_tree_built 1
 read_constraints
 apply_dont_use
 report_timing_summary trim_start
-set unrouted [unroute_failing_paths 200 $close_setup_margin]
+set unrouted [unroute_failing_paths 200 $close_setup_margin $b0]
 
 estimate_parasitics -placement
 read_parasitics $build/parasitics/$trim_from $corners
