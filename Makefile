@@ -368,19 +368,17 @@ $(B0)/eco.odb: $(B0)/eco.hash
 # a second round trims the first on the first's extraction (run 21). FLOW_REVISION=b0 keeps the wires of
 # the failing paths' nets that a round does not change. Each round writes its reports over the last.
 B0_TRIM_DEPS := flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC)
-$(B0)/trim.hash: $(B0)/eco.odb $(B0_TRIM_DEPS) FORCE
-	$(call stamp,ROUTING|CLOSING)
-$(B0)/trim.odb: $(B0)/trim.hash
-	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/eco.odb FLOW_SPEF=$(B0)/parasitics/eco $(OPENROAD) flow/views_spef.tcl \
-		&& FLOW_BUILD=$(B0) FLOW_TRIM_FROM=eco FLOW_TRIM_TO=trim FLOW_TRIM_FILL=1 FLOW_REVISION=b0 FLOW_SDC_FUNC=constraints/b0/wpc_func.sdc \
-		$(OPENROAD) flow/trim.tcl,trim)
-
-$(B0)/retrim.hash: $(B0)/trim.odb $(B0_TRIM_DEPS) FORCE
-	$(call stamp,ROUTING|CLOSING)
-$(B0)/final.odb: $(B0)/retrim.hash
-	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/trim.odb FLOW_SPEF=$(B0)/parasitics/trim $(OPENROAD) flow/views_spef.tcl \
-		&& FLOW_BUILD=$(B0) FLOW_TRIM_FROM=trim FLOW_TRIM_TO=final FLOW_TRIM_FILL=1 FLOW_REVISION=b0 FLOW_SDC_FUNC=constraints/b0/wpc_func.sdc \
-		$(OPENROAD) flow/trim.tcl,retrim)
+# $(1) the round's input stage, $(2) its output stage, $(3) its stamp and log
+define b0_trim_round
+$(B0)/$(3).hash: $(B0)/$(1).odb $(B0_TRIM_DEPS) FORCE
+	$$(call stamp,ROUTING|CLOSING)
+$(B0)/$(2).odb: $(B0)/$(3).hash
+	$$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/$(1).odb FLOW_SPEF=$(B0)/parasitics/$(1) $$(OPENROAD) flow/views_spef.tcl \
+		&& FLOW_BUILD=$(B0) FLOW_TRIM_FROM=$(1) FLOW_TRIM_TO=$(2) FLOW_TRIM_FILL=1 FLOW_REVISION=b0 \
+		FLOW_SDC_FUNC=constraints/b0/wpc_func.sdc $$(OPENROAD) flow/trim.tcl,$(3))
+endef
+$(eval $(call b0_trim_round,eco,trim,trim))
+$(eval $(call b0_trim_round,trim,final,retrim))
 
 $(B0)/parasitics/final_slow.spef $(B0)/parasitics/final_typ.spef $(B0)/parasitics/final_fast.spef &: $(B0)/final.odb flow/views_spef.tcl
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/final.odb FLOW_SPEF=$(B0)/parasitics/final $(OPENROAD) flow/views_spef.tcl,final_spef)
