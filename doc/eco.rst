@@ -96,11 +96,18 @@ The ECO round
   three rounds, and write ``build/b0/eco.odb``
 
 Nets that the round repaired are estimated before they are routed, and a long
-one can read far better than it routes. The ECO's result is therefore trimmed
-(``flow/trim.tcl`` with the B0 constraints): it is extracted, the nets
-of the paths under 20 ps of setup slack lose their wires, setup and hold are
-repaired on the extraction, and the changed nets are routed again before the
-fill is placed and ``build/b0/final.odb`` is written.
+one can read far better than it routes: the broadcast nets that the round
+rebuilds for the 0.9 ns limit read +0.005 ns on the estimate and -0.571 ns
+routed in run 19. The ECO's result is therefore trimmed, twice
+(``flow/trim.tcl`` with the B0 constraints and ``FLOW_REVISION=b0``): each
+round extracts the database before it, takes the wires of the nets of the
+paths under 20 ps of setup slack aside, repairs slew, setup and hold on the
+extraction, gives back their wires to the nets that it left as they were,
+routes the changed nets and places the fill. The first writes
+``build/b0/trim.odb``, the second ``build/b0/final.odb``. Routing the
+unchanged nets again cost 59 ps of setup in a trial (run 20), and one round
+left run 19's B0 at -0.018 ns; the second round, with the wires kept, closed
+it at +0.031 ns (run 21).
 
 A fresh session holds no global routes, so ``global_route -start_incremental``
 and ``-end_incremental`` sent all 2,833 changed nets of a trial through the
@@ -108,7 +115,7 @@ congestion loop of the global router, which had not ended after 40 minutes. A
 whole global route of the block takes about a minute and leaves the wires of
 unchanged nets as they are, so the script uses that.
 
-``make b0`` copies the A0 database, extracts it, runs the round and the trim,
+``make b0`` copies the A0 database, extracts it, runs the round and the two trims,
 extracts the result, writes the GDS and runs ``scripts/eco_report.py``. The
 copy stays beside the result, so that ``[frozen]`` compares with exactly
 what the round read.

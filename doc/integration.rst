@@ -250,3 +250,12 @@ Revisions
 The IR drop is the block's own share, with sign-off's default sources (every
 TopMetal1 strap at the supply); the SoC's grid adds its drop on top. Pins, their sides and layers,
 the supply straps and the macros are the same in both revisions.
+
+The table gives release 1.0, whose views are the delivered ones. Release 1.1
+keeps the outline, pins, supply pins and macros and changes the cells inside:
+on the A0 of run 19 (4808fc7) sign-off read +0.005 ns of setup at slow,
++0.043 ns of hold at fast, 0.09% of IR drop and 22.79 mW on the workload
+(7.26 mW in the clock network, whose mean latency at slow is 2.09 ns against
+2.19 ns in release 1.0), and B0 of run 21 (b76cd7f) is built on it. Release
+1.1 is not named until its release run has passed (``doc/plan.rst``,
+Releases).

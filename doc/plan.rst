@@ -499,8 +499,11 @@ the flow added it without need (``scripts/area_by_class.py``, run 13):
 
 The estimates were fitted to the extraction at the same time (run 14), so
 global route now reads setup within about 0.1 ns of the routed database and
-repairs it there. Detailed routing then starts near closure, and one closing
-round on the routed database replaces release 1.0's three.
+repairs it there. Detailed routing then starts near closure. On the routed
+database a closing round places the antenna diodes and repairs slew, setup and
+hold, and a trim round repairs what the closing round's own routing changed;
+the two replace release 1.0's antenna stage and its three rounds. Each routes
+the nets that it changed or unrouted in one pass, and diodes after it.
 
 Room for B0
 -----------
@@ -536,7 +539,12 @@ at most 920,000 um2 of standard cells and 28.5 mW on the workload (Cell area
 and power above). Run 17 built 45959b7 from a clean checkout and met both
 (899,895 um2 and 22.78 mW), but its single closing round left setup and slew
 misses on the nets it rerouted. The closing round now repairs the failing
-paths again on their unrouted nets and is followed by a trim round, and run
-16 closed A0's setup with them. Release 1.1 is not signed off: B0 has not
-been rebuilt on that A0, ``make signoff`` has not been run on the current
-commit, and the README lists what run 16 left open.
+paths again on their unrouted nets and places the antenna diodes, and a trim
+round follows it. Run 19 built A0 with them from a clean checkout (914f363 to
+detailed routing, 4808fc7 from the closing stage) and passed every check of
+sign-off at 901,407 um2 and 22.79 mW, setup +0.005 ns and hold +0.043 ns. Its
+B0 missed setup by 18 ps after one trim round; B0 now has two, which keep the
+wires of the nets they leave as they were, and run 21 built that B0 on run
+19's A0 (b76cd7f). Release 1.1 is not named: its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout, has not been made, and the
+README lists what stays open.

@@ -179,3 +179,30 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - not run
      - 
      - :doc:`run18_trim_margin`
+   * - 19
+     - 914f363 to detailed routing, 4808fc7 after it
+     - make signoff from a clean checkout, record: A0 passed every check (its verdict failed only on run 16's stale pending rows); B0 after one trim round missed setup on 2 endpoints
+     - -0.119 at global route, +0.025 trimmed (flow); +0.005 / 0 (sign-off); B0 -0.018
+     - +0.043 (fast, sign-off); B0 +0.059
+     - 0
+     - 0 (router), clean (KLayout)
+     - 58,068 nets / 901,407; B0 119 added, 26 moved
+     - :doc:`run19_record`
+   * - 20
+     - 914f363, B0 on run 18's A0
+     - trials: B0 trim round as committed, with kept wires, and with an 80 ps setup margin; timing and frozen groups only
+     - -0.091, -0.032, -0.045 (sign-off)
+     - +0.059 (fast, sign-off)
+     - 0
+     - not run
+     - 
+     - :doc:`run20_b0_trim`
+   * - 21
+     - b76cd7f, B0 on run 19's A0
+     - B0 with two trim rounds that keep unchanged nets' wires, sign-off with record
+     - -0.571 after the ECO, -0.038 after round 1, +0.031 (sign-off)
+     - +0.060 (fast, sign-off)
+     - 0
+     - 0 (router), clean (KLayout)
+     - 58,213 / 903,916; 122 added, 27 moved
+     - :doc:`run21_b0_two_rounds`

@@ -1,29 +1,31 @@
 name,figure,value
 wpc,bench_msamples_per_s,547.945
-wpc,cell_area_um2,900508
+wpc,cell_area_um2,901407
 wpc,core_area_um2,3.55052e+06
 wpc,die_area_um2,3.63433e+06
 wpc,excepted_endpoints,1682
 wpc,exceptions,12
-wpc,hold_slack_ns,-0.016342
+wpc,hold_slack_ns,0.04274
 wpc,max_delays_ns,57.3
 wpc,period_ns,7.3
-wpc,power_mw,22.785
-wpc,setup_slack_ns,0.020624
+wpc,power_mw,22.7944
+wpc,setup_slack_ns,0.005171
 wpc,synth_cells,50331
 wpc,timed_endpoints,23895
-wpc,wire_length_um,3.9021e+06
+wpc,wire_length_um,3.904e+06
 wpc_b0,bench_msamples_per_s,547.945
-wpc_b0,cell_area_um2,1.02229e+06
+wpc_b0,cell_area_um2,903916
+wpc_b0,cells_added_share,0.0018724
+wpc_b0,cells_moved_share,0.000463806
 wpc_b0,core_area_um2,3.55052e+06
 wpc_b0,die_area_um2,3.63433e+06
-wpc_b0,excepted_endpoints,1684
+wpc_b0,excepted_endpoints,1682
 wpc_b0,exceptions,12
-wpc_b0,hold_slack_ns,0.029105
+wpc_b0,hold_slack_ns,0.06002
 wpc_b0,max_delays_ns,57.3
 wpc_b0,period_ns,7.3
-wpc_b0,power_mw,29.9942
-wpc_b0,setup_slack_ns,0.024976
+wpc_b0,power_mw,22.8095
+wpc_b0,setup_slack_ns,0.030616
 wpc_b0,synth_cells,50331
-wpc_b0,timed_endpoints,23896
-wpc_b0,wire_length_um,3.995e+06
+wpc_b0,timed_endpoints,23895
+wpc_b0,wire_length_um,3.90874e+06
