@@ -232,30 +232,28 @@ Revisions
      - A0
      - B0
    * - sign-off
-     - SIGNOFF PASS (run 13, release 1.0)
-     - SIGNOFF PASS (run 13, release 1.0)
+     - SIGNOFF PASS under the release bars (run 22, release 1.1)
+     - SIGNOFF PASS under the release bars (run 22, release 1.1)
    * - hold uncertainty, core transition
      - 40 ps, 1.2 ns
      - 60 ps, 0.9 ns
    * - setup and hold slack at the block's limits
-     - +0.031 ns slow, +0.041 ns fast (sign-off, run 13)
-     - +0.033 ns slow, +0.031 ns fast (sign-off, run 13)
+     - +0.005 ns slow, +0.043 ns fast (sign-off, run 22)
+     - +0.031 ns slow, +0.060 ns fast (sign-off, run 22)
    * - static IR drop inside the block
-     - 0.15% of 1.2 V, every TopMetal1 strap held at the supply
-     - same grid
+     - 0.09% of 1.2 V, every TopMetal1 strap held at the supply
+     - same grid, 0.09%
    * - power on the bench workload, typical
-     - 29.99 mW (sign-off, run 13)
-     - 29.99 mW (sign-off, run 13)
+     - 22.79 mW (sign-off, run 22); 7.26 mW of it in the clock network (run 19's report on the same database)
+     - 22.81 mW (sign-off, run 22)
 
 The IR drop is the block's own share, with sign-off's default sources (every
 TopMetal1 strap at the supply); the SoC's grid adds its drop on top. Pins, their sides and layers,
 the supply straps and the macros are the same in both revisions.
 
-The table gives release 1.0, whose views are the delivered ones. Release 1.1
-keeps the outline, pins, supply pins and macros and changes the cells inside:
-on the A0 of run 19 (4808fc7) sign-off read +0.005 ns of setup at slow,
-+0.043 ns of hold at fast, 0.09% of IR drop and 22.79 mW on the workload
-(7.26 mW in the clock network, whose mean latency at slow is 2.09 ns against
-2.19 ns in release 1.0), and B0 of run 21 (b76cd7f) is built on it. Release
-1.1 is not named until its release run has passed (``doc/plan.rst``,
-Releases).
+The table gives release 1.1 (cf6df2d), whose views are the delivered ones.
+Against release 1.0 (b328bdf, run 13: setup +0.031 ns and hold +0.041 ns for
+A0, +0.033 ns and +0.031 ns for B0, 0.15% of IR drop, 29.99 mW) it keeps the
+outline, pins, supply pins and macros and changes the cells inside; the clock
+network's mean latency at slow is 2.09 ns against 2.19 ns, which a top that
+balances to the block's Liberty models sees in them.

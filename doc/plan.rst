@@ -545,6 +545,14 @@ detailed routing, 4808fc7 from the closing stage) and passed every check of
 sign-off at 901,407 um2 and 22.79 mW, setup +0.005 ns and hold +0.043 ns. Its
 B0 missed setup by 18 ps after one trim round; B0 now has two, which keep the
 wires of the nets they leave as they were, and run 21 built that B0 on run
-19's A0 (b76cd7f). Release 1.1 is not named: its release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout, has not been made, and the
-README lists what stays open.
+19's A0 (b76cd7f).
+
+Release 1.1 is commit cf6df2d. Run 22 ran ``make signoff
+SIGNOFF_FLAGS=--release`` at that commit from a clean checkout in 4:12:47 at
+8 threads: A0 and B0 gave SIGNOFF PASS under the release bars, every own
+check passed and the views of both revisions were built. Its databases are
+equal to those of runs 19 (A0) and 21 (B0): A0 setup +0.005 ns at slow, hold
++0.043 ns at fast, 901,407 um2 and 22.79 mW; B0 setup +0.031 ns, hold
++0.060 ns at 60 ps, 903,916 um2 and 22.81 mW, 122 cells added and 27 moved.
+The commits after cf6df2d change records and documents only. The README
+lists what stays open.

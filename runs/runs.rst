@@ -206,3 +206,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout)
      - 58,213 / 903,916; 122 added, 27 moved
      - :doc:`run21_b0_two_rounds`
+   * - 22
+     - cf6df2d
+     - make signoff from a clean checkout under the release bars (release 1.1): SIGNOFF PASS wpc and wpc_b0, own checks and views passed, 4:12:47 at 8 threads; A0 and B0 databases equal to runs 19 and 21
+     - -0.119 at global route (flow); +0.005 / 0 (sign-off); B0 +0.031
+     - +0.043 (fast, sign-off); B0 +0.060
+     - 0
+     - 0 (router), clean (KLayout main deck)
+     - 901,407; B0 903,916, 122 added, 27 moved
+     - :doc:`run22_release`

@@ -18,73 +18,70 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.0 is commit b328bdf** and stays the signed-off release: run 13 ran
-`make signoff` at that commit from a clean checkout, and both revisions gave
-SIGNOFF PASS (`runs/run13_release.rst`).
+**Release 1.1 is commit cf6df2d.** Run 22 ran `make signoff
+SIGNOFF_FLAGS=--release NUM=8` at that commit from a clean checkout: both
+revisions gave SIGNOFF PASS under the release bars, every own check passed
+and the hand-off views of both revisions were built, in 4:12:47 at 8 threads
+(`runs/run22_release.rst`). Its A0 and B0 databases are equal to those of
+runs 19 and 21 (same MD5 sums), whose records give the area, power and
+stage-by-stage timing tables. Release 1.0 is commit b328bdf (run 13) and stays
+buildable from it.
 
-**Release 1.1 is in progress.** It recovers area and power against two new
-goals in `signoff/wpc.limits.toml` (standard cells at most 920,000 um2, power
-at most 28.5 mW on the workload) and closes setup before detailed routing.
-Tie cells are shared by up to 8 pins within 60 um, the local clock trees are
-sized to their loads, electrical repair margins follow the measured spread of
-the extraction over each estimate, the wire estimates are fitted to the
-extraction, and global route repairs setup (doc/plan.rst, Cell area and
-power; runs 14 and 15). On the routed database a closing round places the
-antenna diodes and repairs, and a trim round repairs what its routing
-changed; B0 is trimmed in two rounds that keep the wires of the nets they
-leave as they were.
+Release 1.1 recovers area and power against two goals added to
+`signoff/wpc.limits.toml` (standard cells at most 920,000 um2, power at most
+28.5 mW on the workload), and meets both. Tie cells are shared by up to 8
+pins within 60 um, the local clock trees are sized to their loads, electrical
+repair margins follow the measured spread of the extraction over each
+estimate, the wire estimates are fitted to the extraction, and global route
+repairs setup (doc/plan.rst, Cell area and power; runs 14 and 15). On the
+routed database a closing round places the antenna diodes and repairs, and a
+trim round repairs what its routing changed; B0 is trimmed in two rounds that
+keep the wires of the nets they leave as they were (runs 19 to 21).
 
-* Run 19, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-  914f363, moved to 4808fc7 after the closing stage stopped on its first
-  try (`runs/run19_record.rst`): A0 met every target, with setup
-  +0.005 ns at slow, hold +0.043 ns at fast, 901,407 um2 and 22.79 mW, DRC
-  clean, and its verdict `SIGNOFF FAIL wpc` came only from the two pending
-  rows of run 16's hold endpoint, which no longer fails; they were removed.
-  Its B0 missed setup by 18 ps on two endpoints after one trim round, every
-  other check passing. The run took 10,842 s from the closing stage on and
-  64 minutes before it.
-* Run 21 built B0 on run 19's A0 with b76cd7f's two trim rounds, stage by
-  stage as make runs them (`runs/run21_b0_two_rounds.rst`): `SIGNOFF PASS wpc_b0: 30 passed; not applicable: rebuilt, levels, faults, record`: setup +0.031 ns at slow, hold +0.060 ns at fast, 903,916 um2, 22.81 mW, DRC clean, the frozen items unchanged, and B0's own checks pass (122 cells added, 27 moved of 58,213). `--record` wrote B0's row of `runs/signoff.csv`.
-* `runs/signoff.csv` holds run 19's A0 row and run 21's B0 row.
-  `signoff/pending` is empty. `make signoff` has not been run as a whole on
-  the flow of b76cd7f, which builds A0 as run 19 did and B0 as run 21 did;
-  that run, from a clean checkout with `SIGNOFF_FLAGS=--release`, is the
-  release run of 1.1.
+Open, and listed here rather than in `signoff/pending` (which is empty):
+
 * Global route hands detailed routing -0.119 ns of setup with no overflow,
-  19 ps short of the -0.1 ns that release 1.1 aims at (runs 17 and 19);
+  19 ps short of the -0.1 ns that release 1.1 aims at (runs 17, 19 and 22);
   the closing round takes it to -0.001 ns on the extraction.
 * The RTL check's compare points that rest on random cycles (425 in release
-  1.0, 422 in runs 16 to 21) stay open (run 15): they are the Booth-encoded
+  1.0, 422 in runs 16 to 22) stay open (run 15): they are the Booth-encoded
   products, and dropping Booth would cost 58,000 um2. Equivalence of the
   final netlists with the synthesized one is a full proof in both revisions.
+* A0's setup margin at sign-off is 5 ps. The flow repeats exactly at 8
+  threads (run 22 against run 19), but a change upstream of detailed routing
+  would put that margin at risk.
+* Under `--release`, sign-off's DRC check runs the kit's main deck without
+  its extra rules for a block of this size; runs 19 and 21 ran them on the
+  same databases (4,332 s and 3,613 s) and were clean.
 
-| target | limit | release 1.0 A0, b328bdf, run 13 | A0 at 4808fc7, run 19 | release 1.0 B0, run 13 | B0 at b76cd7f, run 21 |
+| target | limit | release 1.0 A0, b328bdf, run 13 | release 1.1 A0, cf6df2d, run 22 | release 1.0 B0, run 13 | release 1.1 B0, cf6df2d, run 22 |
 |---|---|---|---|---|---|
 | standard-cell area | <= 920,000 um2 (release 1.1 goal) | 1,021,551 um2 | 901,407 um2 | 1,022,293 um2 | 903,916 um2 |
-| power on the workload, typical | <= 28.5 mW (release 1.1 goal) | 29.99 mW, 14.23 of it in the clock network | 22.79 mW, 7.26 of it in the clock network | 29.99 mW | 22.81 mW, 7.26 of it in the clock network |
+| power on the workload, typical | <= 28.5 mW (release 1.1 goal) | 29.99 mW, 14.23 of it in the clock network | 22.79 mW, 7.26 of it in the clock network (run 19's breakdown, same database) | 29.99 mW | 22.81 mW, 7.26 of it in the clock network (run 21's breakdown, same database) |
 | setup WNS, slow, 220 ps uncertainty | >= 0 | +0.031 ns | +0.005 ns | +0.033 ns | +0.031 ns |
 | hold WNS, 40 ps (A0) and 60 ps (B0) uncertainty | >= 0 | +0.041 ns fast, +0.073 typical, +0.124 slow | +0.043 ns fast | +0.031 ns fast | +0.060 ns fast |
-| max transition, core | 1.2 ns (A0), 0.9 ns (B0) | met | met, worst 1.041 ns | met at 0.9 ns | met at 0.9 ns, worst 0.764 ns |
+| max transition, core | 1.2 ns (A0), 0.9 ns (B0) | met | met, worst 1.041 ns (run 19, same database) | met at 0.9 ns | met at 0.9 ns, worst 0.764 ns (run 21, same database) |
 | capacitance, fanout (8, clocks too) | Liberty, SDC | met | met; no clock driver over 8 loads at the clock-tree stage | met | met |
 | clock insertion delay, latest sink at slow | <= 3.0 ns | 2.505 ns (own check, extracted) | 2.424 ns (own check, extracted) | 2.505 ns (own check) | 2.426 ns (own check, extracted) |
 | clock skew, slow | <= 0.7 ns | 0.494 ns (own check) | 0.484 ns (own check); 0.385 ns sign-off | 0.493 ns (own check) | 0.488 ns (own check); 0.392 ns sign-off |
 | clock-pin slew, typical; port registers from the clk mean | <= 150 ps; <= 0.5 ns | 61 ps; 0.187 ns | 74 ps; 0.140 ns | 66 ps; 0.186 ns | 74 ps; 0.144 ns |
 | hold cells | < 8% of cell area | 0.80% (own check) | 0.94% (own check) | 0.81% (own check) | 1.07% (own check) |
 | static IR drop | <= 3% per rail | 0.15% | 0.09% | 0.15% | 0.09% |
-| DRC | clean | clean, every deck but density | clean, every deck but density (4,332 s) | clean | clean, every deck but density (3,613 s) |
+| DRC | clean | clean, every deck but density | clean, main deck (1,402 s); extra rules clean in run 19 | clean | clean, main deck (1,321 s); extra rules clean in run 21 |
 | LVS, routing, antenna, parasitics | clean | clean | clean | clean | clean |
 | equivalence, gate-level simulation, RTL | pass | pass; 425 of 20,176 RTL compare points on random cycles | pass; 422 of 20,176 on random cycles (open, run 15) | pass, against A0's synthesized netlist | pass, against A0's synthesized netlist; 422 RTL compare points on random cycles |
-| mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% (survivors 0, 1, 12, 13 and 104, as in release 1.0) | | |
+| mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% (survivors 0, 1, 12, 13 and 104, as in release 1.0) | | 87%, 95% |
 | scan shift, nine chains | pass | pass, 5,436 flops (own check) | pass, 5,436 flops (own check) | pass (own check) | pass, 5,436 flops (own check) |
 | TopMetal2 free, macro-pin resets | pass | pass (own checks) | pass (own checks) | TopMetal2 free (own check) | TopMetal2 free (own check) |
 | outline | die 2328.00 x 1561.14 um | as declared | as declared (sign-off goals) | frozen | frozen |
-| cells added, moved by the ECO | <= 3%, <= 2% | | | 35 added, 20 moved | 122 added (0.21%), 27 moved (0.05%) of 58,213 (own check) |
-| flow time, 8 threads | all of make signoff under 5 hours | about 6 hours (run 13) | A0 to GDS 7,428 s; make signoff about 4.1 hours (run 19, in two parts) | | B0's second round adds 1,257 s (run 21) |
+| cells added, moved by the ECO | <= 3%, <= 2% | | | 35 added, 20 moved | 122 added (0.21%), 27 moved (0.05%) of 58,213 (own check); 0.19% and 0.05% (sign-off) |
+| flow time, 8 threads | all of make signoff under 5 hours | about 6 hours (run 13) | 4:12:47 for all of make signoff, both revisions (run 22); A0 to GDS 8,164 s | | B0 build 5,609 s beside A0's sign-off (run 22) |
 
-A0's figures are from run 19's sign-off (`make signoff`, which wrote A0's row
-of `runs/signoff.csv`) and its own checks; B0's from run 21's
-`signoff run signoff/wpc_b0.toml -D layout=r19 --record` and B0's own checks
-on the same database.
+Release 1.1's figures are from run 22's sign-off of each revision (`make
+signoff SIGNOFF_FLAGS=--release`, which compared them with runs 19 and 21's
+rows of `runs/signoff.csv`) and its own checks. Figures marked with run 19 or
+21 come from reports that run 22 did not print, read on databases equal to
+run 22's.
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
 die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
@@ -101,9 +98,9 @@ only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage, mutants and the four-state check beside the flow through global placement with the scan chains stitched (`make stitch`), the floorplan and macro-reset checks and early sign-off (`.ci/run` with an empty HOME passed at b76cd7f in 10 minutes beside a sign-off run and B0's own checks) |
+| `make ci` | the landing checks: model tests, bench, coverage, mutants and the four-state check beside the flow through global placement with the scan chains stitched (`make stitch`), the floorplan and macro-reset checks and early sign-off (`.ci/run` with an empty HOME, about 10 minutes) |
 | `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close` (with the antenna diodes) and `trim` are the repair rounds on the routed database's extraction, and the clock-tree stage ends with the clock check at three corners |
-| `make signoff` | the whole flow to GDS; A0's sign-off beside the B0 ECO, B0's sign-off beside the project's own checks and the views of both revisions (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; about 6 hours at 8 threads in run 13, about 4.1 hours in run 19 with one B0 trim round) |
+| `make signoff` | the whole flow to GDS; A0's sign-off beside the B0 ECO, B0's sign-off beside the project's own checks and the views of both revisions (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; about 6 hours at 8 threads in run 13, 4:12:47 in run 22, release 1.1) |
 | `make b0`, `make signoff-b0`, `make views` | the B0 ECO on the A0 database, its sign-off with the ECO report, and the hand-off views of both revisions in `build/views/` |
 | `make cases` | regenerates the bench cases from the reference model |
 | `openroad -python scripts/area_by_class.py --db DB` | standard-cell area of a database by the step that placed each cell (ties, electrical and setup repair, clock network, hold cells, diodes) |
