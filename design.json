@@ -13,6 +13,7 @@
     "rtl/wpc_align.sv",
     "rtl/wpc_context.sv",
     "rtl/wpc_bank_access.sv",
+    "rtl/wpc_revision.sv",
     "rtl/wpc_regs.sv",
     "rtl/wpc_reg_cdc.sv",
     "rtl/wpc.sv"

@@ -68,7 +68,18 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Each load gets its own tie cell, placed later beside it
+# Each load gets its own tie cell, placed later beside it. The revision byte's cells are kept as they are,
+# so that a metal change can move a bit between its two cells.
+set kept_ties 0
+foreach inst [$db_block getInsts] {
+  if {[string match $tie_kept_pattern [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_ties
+  }
+}
+if {$kept_ties != $tie_kept_count} {
+  error "expected the revision byte's $tie_kept_count tie cells, found $kept_ties"
+}
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 

@@ -255,7 +255,7 @@ proc share_tie_cells {master_name max_fanout reach} {
   set db_block [ord::get_db_block]
   set loads {}
   foreach inst [$db_block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {

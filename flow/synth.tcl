@@ -18,7 +18,7 @@ foreach directory $::env(FLOW_RTL_INCLUDES) {
 foreach define $::env(FLOW_RTL_DEFINES) {
   lappend slang_args -D $define
 }
-foreach cell [list $macro_cell sg13g2_slgcp_1] {
+foreach cell [list $macro_cell sg13g2_slgcp_1 sg13g2_tiehi sg13g2_tielo] {
   lappend slang_args --blackboxed-module $cell
 }
 read_slang {*}$slang_args {*}$::env(FLOW_RTL_FILES)

@@ -51,7 +51,6 @@ module wpc_regs #(
   localparam logic [7:0] IRQ_STATUS = 8'h0B;
   localparam logic [7:0] IRQ_ENABLE = 8'h0C;
   localparam logic [7:0] SAMPLES = 8'h0D;
-  localparam logic [31:0] ID_VALUE = {16'h5750, 8'h01, 8'(DERIV_TAPS)};
 
   logic [7:0]      word;
   logic            register_page;
@@ -66,6 +65,7 @@ module wpc_regs #(
   logic [2:0]      irq_status;
   logic [2:0]      irq_enable;
   logic [31:0]     samples;
+  logic [7:0]      revision;
 
   // DECODE
   assign word = access_addr[7:0];
@@ -102,6 +102,12 @@ module wpc_regs #(
   assign access_rdata = !access_write && read_value_valid ? read_value : '0;
 
   // READ DATA
+  wpc_revision #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
   for (genvar tap = 0; tap < 5; tap++) begin : g_shift_byte
     if (tap < DERIV_TAPS) begin : g_used
       assign shift_bytes[tap] = shift[tap];
@@ -112,7 +118,7 @@ module wpc_regs #(
 
   always_comb begin
     case (word)
-      ID: read_value = ID_VALUE;
+      ID: read_value = {16'h5750, revision, 8'(DERIV_TAPS)};
       CTRL: read_value = {31'd0, enable};
       STATUS: read_value = {29'd0, in_run, clear_active, busy};
       ALIGN: read_value = {27'd0, align_delay};

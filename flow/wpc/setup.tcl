@@ -26,6 +26,8 @@ set sdc_shift constraints/wpc_shift.sdc
 # CELL USE
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+set tie_kept_pattern {*u_revision*}
+set tie_kept_count 16
 set dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
