@@ -48,7 +48,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/runtimes.txt
 endef
 
-.PHONY: FORCE flow synth floorplan macros pins scan grid gplace place congestion stitch cts groute route close trim fill gds image \
+.PHONY: FORCE flow synth floorplan macros pins scan grid gplace spares place congestion stitch cts groute route close trim fill gds image \
 	check-floorplan check-floorplan-bad clean-flow
 
 flow: place congestion
@@ -98,14 +98,21 @@ $(BUILD)/gplace.odb: $(BUILD)/gplace.hash
 	$(call run_stage,$(OPENROAD) flow/gplace.tcl,gplace)
 gplace: $(BUILD)/gplace.odb
 
-$(BUILD)/place.hash: $(BUILD)/gplace.odb flow/place.tcl flow/stitch.tcl flow/repair_lib.tcl $(FLOW_LIB) $(SDC) FORCE
+# Spare cells go in after global placement, among the logic of each tile (doc/plan.rst, Spare cells).
+$(BUILD)/spares.hash: $(BUILD)/gplace.odb flow/spares.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call stamp,SPARES)
+$(BUILD)/spares.odb: $(BUILD)/spares.hash
+	$(call run_stage,$(OPENROAD) flow/spares.tcl,spares)
+spares: $(BUILD)/spares.odb
+
+$(BUILD)/place.hash: $(BUILD)/spares.odb flow/place.tcl flow/stitch.tcl flow/repair_lib.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,PLACEMENT|SCAN)
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 place: $(BUILD)/place.odb
 
 # The landing checks' stitched placement (flow/stitch_only.tcl): the place stage's first step alone.
-$(BUILD)/stitch.hash: $(BUILD)/gplace.odb flow/stitch_only.tcl flow/stitch.tcl $(FLOW_LIB) FORCE
+$(BUILD)/stitch.hash: $(BUILD)/spares.odb flow/stitch_only.tcl flow/stitch.tcl $(FLOW_LIB) FORCE
 	$(call stamp,SCAN)
 $(BUILD)/stitch.odb: $(BUILD)/stitch.hash
 	$(call run_stage,$(OPENROAD) flow/stitch_only.tcl,stitch)
@@ -456,3 +463,4 @@ $(eval $(call views_of,a0,$(BUILD),constraints))
 $(eval $(call views_of,b0,$(B0),constraints/b0))
 
 views: views-a0 views-b0
+

@@ -3,7 +3,7 @@ source $flow_dir/repair_lib.tcl
 
 # Chains are stitched in a fresh session: the estimator stops on nets changed after its last estimate.
 read_libraries
-read_db $build/gplace.odb
+read_db $build/spares.odb
 source $flow_dir/stitch.tcl
 release_regions
 
@@ -63,6 +63,20 @@ release_weak_buffers
 detailed_placement
 optimize_mirroring
 check_placement
+
+# SPARES
+# Fixed from here on, and the gates and buffers kept from every repair. The flops take no dont_touch,
+# because the tree builder must connect their clock pins.
+set spares 0
+foreach inst [$db_block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIXED
+  if {[$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+  incr spares
+}
+puts "spares fixed: $spares"
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

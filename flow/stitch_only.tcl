@@ -1,8 +1,8 @@
-# CI's stitched placement: the global placement with its scan chains stitched, as the place stage begins,
+# CI's stitched placement: the global placement with its spares and scan chains stitched, as the place stage begins,
 # without the place stage's repair. The landing checks (floorplan, macro-pin resets, early sign-off) read it.
 source [file dirname [info script]]/lib.tcl
 
 read_libraries
-read_db $build/gplace.odb
+read_db $build/spares.odb
 source $flow_dir/stitch.tcl
 save_stage stitch

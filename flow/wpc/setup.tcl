@@ -103,6 +103,17 @@ set region_channel 40.0
 set region_band_a {{^g_lane\[[01]\]\.u_lane/} {^g_context\[0\]\.u_context/} {^u_align/} {^in_(sample|decision|gate|valid)(\[|\$)}}
 set region_band_b {{^g_lane\[[23]\]\.u_lane/} {^g_context\[1\]\.u_context/} {^u_(regs|cdc|bank)/}}
 
+# SPARES
+# One group a tile, each band cut into 2 rows of 11 tiles (doc/plan.rst, Spare cells).
+set spare_columns 11
+set spare_rows 2
+set spare_min_cells 200
+set spare_min_groups 40
+set spare_group {
+  sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_inv_1 2
+  sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_8 1
+}
+
 # PLACEMENT
 set place_density 0.62
 set place_pad_sites 1
