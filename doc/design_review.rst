@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, and only
 faults shown by a concrete failing case were kept. The table gives each case,
 what changed, and the test or run that covers it. Cases 13 to 15 come from
-a second reading of the plan.
+a second reading of the plan, and cases 16 to 22 from the review of the spare
+cells and of the B1 change (coefficient freeze), which got the plan, the
+interface and the change alone.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,58 @@ a second reading of the plan.
        lane kept in its band, 442 nets cross the R1/R2 strip and route with
        no overflow (corridor Metal4 146 and 138 of 207 tracks).
      - Global-route congestion report of the corridors, runs 2 and 4.
+   * - 16
+     - A spare flop on a lane's gated clock, taken for FREEZE, gets no edge
+       while the engine is idle, so a STEP write is lost and the next run
+       adapts.
+     - serious
+     - Every spare flop hangs on the ungated ``clk`` (plan, Spare cells and
+       metal fixes). The B1 script names the flop that it takes.
+     - B1 bench run ``freeze`` (FREEZE written while idle and read back), on
+       the RTL and, in sign-off's gate simulation, on the B1 netlist.
+   * - 17
+     - A spare flop's ``RESET_B`` is tied high, so FREEZE keeps 1 through
+       ``rst_n`` and is unknown at power-up.
+     - serious
+     - The B1 script moves ``RESET_B`` to the reset net of the STEP flops.
+     - B1 bench run ``freeze`` (``rst_n`` with FREEZE at 1); B1 equivalence
+       compares resets.
+   * - 18
+     - A load select or read merge decoded from the word address alone loads
+       FREEZE on a refused STEP write and sets bit 16 of word 0x04 on every
+       page.
+     - serious
+     - The B1 script builds the load select from the register page write, idle
+       and STEP word decodes of the base, which it finds by their function,
+       and ORs FREEZE into ``access_rdata[16]`` only at a read of the STEP
+       word on the register page.
+     - B1 bench run ``freeze`` (STEP writes refused while enabled and during
+       a clear leave FREEZE); B1 equivalence, a full proof of the B1 netlist
+       against the patched RTL.
+   * - 19
+     - The records did not show that the signed-off A0 carries the spares and
+       the revision tie cells; without them B1 needs new base layers.
+     - serious
+     - A0 and B0 are rebuilt with both and signed off again.
+     - Run 23 (A0 and B0 with spares); B0's ECO report checks that every spare
+       keeps its master and place.
+   * - 20
+     - B1 differs from the B0 netlist by design, and the change gave no patched
+       RTL, proof, tests or sign-off configuration for it.
+     - serious
+     - ``eco/b1`` holds the RTL, model and bench patches; ``signoff/wpc_b1.toml``
+       proves the B1 netlist equivalent to the resynthesized patched RTL and
+       keeps B0's base layers, clock tree, ports, pins and outline.
+     - B1 sign-off.
+   * - 21
+     - Firmware that writes 1 to an unlisted bit, such as ``STEP[16]``, adapts
+       on B0 and freezes on B1.
+     - minor
+     - The interface requires unlisted bits to be written as 0.
+     - None; a rule for firmware.
+   * - 22
+     - The plan promised a spare within about 250 um of every cell, and its
+       own report measures up to 275 um.
+     - minor
+     - The plan states 300 um and the measured figures.
+     - ``reports/spares.rpt`` of each build.

@@ -178,7 +178,8 @@ Registers
 ---------
 
 Word addresses are ``reg_addr[7:0]`` on page 0. Unlisted bits read 0 and ignore
-writes. All reset values are 0 except ``ID``.
+writes. Firmware must write them as 0, because a later revision can give them a
+function (``STEP[16]`` in B1). All reset values are 0 except ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +191,8 @@ writes. All reset values are 0 except ``ID``.
    * - 0x00
      - ``ID``
      - RO
-     - ``[31:16]`` 0x5750, ``[15:8]`` revision 0x01, ``[7:0]`` ``DERIV_TAPS``
+     - ``[31:16]`` 0x5750, ``[15:8]`` revision (see Revisions), ``[7:0]``
+       ``DERIV_TAPS``
    * - 0x01
      - ``CTRL``
      - RW
@@ -208,7 +210,7 @@ writes. All reset values are 0 except ``ID``.
    * - 0x04
      - ``STEP``
      - RW
-     - ``[3:0]`` STEP_S, ``[11:8]`` STEP_M
+     - ``[3:0]`` STEP_S, ``[11:8]`` STEP_M, ``[16]`` FREEZE (B1)
    * - 0x05
      - ``LINEAR0``
      - RW
@@ -256,6 +258,42 @@ measure a sample. A firmware write of 65,535 into a count does not set
 COUNT_FROZEN. ``SAMPLES`` counts every measured sample, also one whose
 statistics entry is frozen. A ``CLEAR`` write with no bank selected runs the
 same 256 cycles, writes nothing and sets CLEAR_DONE.
+
+FREEZE holds the coefficients through a run. While it is 1 the update lanes
+write no coefficient word, so every coefficient bank keeps its contents word for
+word, and every estimate uses the coefficients as they stood when the run
+began. The statistics banks, ``SAMPLES``, the interrupts, firmware access and
+clears work as with FREEZE 0. Firmware uses
+FREEZE to measure the residual error of a trained or written coefficient set.
+Since ``STEP`` is written only while the engine is disabled and idle, FREEZE is
+constant from the first beat of a run to the last update of its beats.
+
+Revisions
+---------
+
+B0 is a metal and placement ECO of A0 with the same function. B1 is a
+metal-only ECO of B0 that adds FREEZE. Firmware tells the revisions apart by
+``ID[15:8]``. Every other register, bank and rule in this document holds for
+all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - A0
+     - B0
+     - B1
+   * - ``ID[15:8]``, revision
+     - 0x01
+     - 0x01
+     - 0x02
+   * - ``STEP[16]``, FREEZE
+     - absent
+     - absent
+     - read and write, reset 0
+
+An absent field reads 0 and ignores writes. In A0 and B0 a ``STEP`` write with
+bit 16 set is therefore accepted and sets only the step shifts.
 
 Bank words
 ----------
@@ -330,6 +368,8 @@ meet, and each has one outcome.
   together.
 * Read during write inside the engine. A port A read and a port B write of the
   same word latched at one edge return the written data (collision bypass).
+  With FREEZE set the coefficient banks see no port B write, so the bypass and
+  the forwarding of updates act on the statistics banks alone.
 * A ``rst_n`` assertion during a transfer. The transfer completes with
   ``reg_err`` within 4 ``reg_clk`` cycles of the assertion. A bank write that
   the ``clk`` side had already made stays made. Every register returns to its
@@ -348,3 +388,25 @@ meet, and each has one outcome.
   reset is served in full.
 * A ``rst_n`` assertion while the engine writes a bank. Each write is made in
   full on both statistics banks or not at all.
+
+FREEZE (B1) meets other requests as follows:
+
+* FREEZE against a ``STEP`` write. A write of ``STEP`` while enabled or BUSY
+  completes with ``reg_err`` and leaves FREEZE and both step shifts as they
+  were, also during a clear and during the drain after a run.
+* FREEZE against enable. ENABLE is set with FREEZE 1 under the usual rule of
+  ``CTRL``. The run measures against the coefficients as they stand, and its
+  beats update the statistics and ``SAMPLES`` and set RUN_END and COUNT_FROZEN
+  as with FREEZE 0.
+* FREEZE against a clear. A clear with FREEZE 1 writes zero to every selected
+  bank, coefficient banks included, because FREEZE acts only on the update
+  lanes.
+* FREEZE against firmware bank access. With FREEZE 1 and the engine disabled
+  and idle, firmware reads and writes every bank word as with FREEZE 0, and the
+  next run measures against the coefficients as written.
+* FREEZE at the end of a run. Clearing ENABLE or a missing beat ends the run as
+  with FREEZE 0. The beats in the pipeline finish their statistics updates and
+  write no coefficient, and FREEZE keeps its value. A ``STEP`` write with FREEZE
+  0 once the engine is idle lets the next run adapt again.
+* FREEZE against a reset. ``rst_n`` returns FREEZE to 0 with the other
+  registers. ``reg_rst_n`` alone leaves it, as it leaves every register.

@@ -91,6 +91,10 @@ the write is latched (see Timing at the banks): the update is an atomic
 read-modify-write at its write edge. A sample without a transition writes
 nothing.
 
+In B1, FREEZE (``STEP[16]``, see :doc:`interface`) blocks every update where it
+enters the STEP stage, so a frozen run neither writes nor forwards a
+coefficient.
+
 Statistics
 ~~~~~~~~~~
 
@@ -446,6 +450,13 @@ from a report, a review or a failing test. Changes since:
        register, and the forwarding ORs in the written word from a register
      - run 9: the worst placed paths ran from the collision flag through a
        select fanned out over 32 bits and the broadcast into the products
+   * - e701e2c
+     - the ID revision byte comes from a tie-high and a tie-low cell for
+       each bit, behind ``wpc_revision``, kept through synthesis and tie
+       repair
+     - the design review of the spare plan (``doc/design_review.rst``):
+       synthesis had folded the constant byte into the read logic, so the
+       revision could not change without new base layers
 
 The outline follows from the frozen
 cell area (691,081 um2 after synthesis) and the twelve macros
@@ -519,6 +530,70 @@ shares its tie cells. A0's global-route and closing repairs aim 30 ps over its
 hold uncertainty and 25% under its 1.2 ns transition limit, so on run 11 the
 B0 limits found no hold miss at any corner and mode and 4 transition pins at
 0.96 ns (run 12).
+
+Spare cells and metal fixes
+---------------------------
+
+A stepping after B0 is normally a metal-only fix, so A0 carries spare cells
+that such a fix can wire up without new base layers. They go in after global
+placement, so that they stand among the logic, and are then fixed in place.
+The tree builder clocks the spare flops and the place stage stitches them into
+the scan chains like any other flop, so a flop that a fix takes over is
+already clocked and tested by scan. Spare gates and
+buffers have their inputs on the shared tie cells and their outputs open, and
+every repair leaves them alone (``dont_touch``). A spare flop has ``D`` tied
+low and ``RESET_B`` tied high; it has no ``dont_touch``, because the tree
+builder must connect its clock pin. Every spare flop hangs on the ungated
+``clk``, so it loads in every cycle, as the configuration registers do.
+
+Each group holds what a small fix needs: a register with its load select, the
+gates to decode and combine a few existing nets, the inverters that change a
+polarity, and a buffer that can drive a net across a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - register, the design's own scan flop
+   * - ``sg13g2_mux2_1``
+     - 1
+     - load select of that register
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decode and combine
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - gate an enable, merge a read bit
+   * - ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - compare, and-or terms
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_buf_8``
+     - 1
+     - a net across a band
+
+A group is 14 cells and 196 um2. Each band is cut into 2 rows of 11 tiles,
+about 210 by 246 um, and a tile with at least 200 logic cells gets one group at
+the centroid of its logic. All 44 tiles qualify, so the block carries 616 spare
+cells and 8,622 um2, about 0.95% of the standard-cell area of release 1.1. A
+group's reach is half a tile each way from the tile's centre, 228 um, but a
+group sits at its tile's logic centroid. The spares stage reports the distance
+from every logic cell to its nearest group: median 103 um, 99% within 197 um
+and at most 275 um (run 23), so every logic cell has a spare of each type
+within 300 um. The groups cover each lane's region, the register block
+and port logic (``u_regs``, ``u_cdc``, ``u_bank``), the alignment buffer and
+both context generators (``reports/spares.rpt`` lists the units in each tile).
+
+The ID register's revision byte is read from a tie-high and a tie-low cell for
+each bit (``wpc_revision``). The read logic takes each bit from one of its two
+cells, so a fix moves a bit from one net to the other by wiring alone. The sixteen cells are kept through synthesis and are exempt
+from tie repair, which would otherwise merge them into the shared tie cells.
 
 Releases
 --------
