@@ -282,40 +282,54 @@ EARLY_STAGE ?= place
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).odb -j $(SIGNOFF_JOBS)
 
-# The whole sign-off: every stage from a clean checkout to GDS, both revisions, the command and the own checks.
-# A0's sign-off runs beside the B0 build ($(SIGNOFF_SIDE_JOBS) jobs beside the ECO's $(NUM) threads and one figure run), and B0's
-# beside the own checks and the views. Each run compares with its own row of runs/signoff.csv, or with
-# --record writes it. The shell stops at the first failing command (-e), so each status is caught
-# with || and the recipe waits for both sign-off runs before it reports.
+# The whole sign-off: every stage from a clean checkout to GDS, the three revisions, the command and the own
+# checks. A0's sign-off and own checks run beside the B0 build ($(SIGNOFF_SIDE_JOBS) sign-off jobs beside the
+# ECO's $(NUM) threads), B0's sign-off beside the B1 build, and B1's beside the B0 and B1 own checks. Each run
+# compares with its own row of runs/signoff.csv, or with --record writes it. The shell stops at the first
+# failing command (-e), so each status is caught with || and the recipe waits for every run before it reports.
 SIGNOFF_SIDE_JOBS ?= 6
 CLOCK_SPEF_A0 = $(B0)/parasitics/start_{corner}.spef
 signoff: $(BUILD)/final.gds
 	@mkdir -p $(CHECKS)
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_JOBS) \
 		> $(CHECKS)/signoff_a0.log 2>&1 & a0=$$!; \
-	b0_build=0; scripts/run_checks.sh "B0 build" "$(MAKE) -j 2 b0" || b0_build=$$?; \
-	if [ $$b0_build -eq 0 ]; then \
-		signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff_b0.log 2>&1 & b0=$$!; \
-	fi; \
-	own=0; scripts/run_checks.sh "own checks" \
+	scripts/run_checks.sh "A0 own checks" \
 		"$(MAKE) check-fourstate check-fourstate-netlist" \
 		"$(MAKE) check-macro-resets" \
 		"$(MAKE) check-scan" \
-		"$(MAKE) check-clock CLOCK_SPEF='$(CLOCK_SPEF_A0)'" \
 		"$(MAKE) check-hold" \
 		"$(MAKE) check-tm2" \
-		"$(MAKE) views-a0" \
+		"$(MAKE) views-a0" > $(CHECKS)/own_a0.log 2>&1 & own_a0=$$!; \
+	b0_build=0; scripts/run_checks.sh "B0 build" "$(MAKE) -j 2 b0 b1-src b1-synth" || b0_build=$$?; \
+	b1_build=1; \
+	if [ $$b0_build -eq 0 ]; then \
+		signoff run signoff/wpc_b0.toml $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff_b0.log 2>&1 & b0=$$!; \
+		b1_build=0; scripts/run_checks.sh "B1 build" "$(MAKE) b1" || b1_build=$$?; \
+	fi; \
+	if [ $$b1_build -eq 0 ]; then \
+		signoff run signoff/wpc_b1.toml $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff_b1.log 2>&1 & b1=$$!; \
+	fi; \
+	own=0; scripts/run_checks.sh "B0 and B1 own checks" \
+		"$(MAKE) check-clock CLOCK_SPEF='$(CLOCK_SPEF_A0)'" \
 		"$(MAKE) check-b0" \
-		"$(MAKE) views-b0" || own=$$?; \
+		"$(MAKE) views-b0" \
+		"$(MAKE) check-b1" \
+		"$(MAKE) views-b1" || own=$$?; \
+	own_a0_status=0; wait $$own_a0 || own_a0_status=$$?; \
 	a0_status=0; wait $$a0 || a0_status=$$?; \
 	b0_status=1; if [ $$b0_build -eq 0 ]; then b0_status=0; wait $$b0 || b0_status=$$?; fi; \
+	b1_status=1; if [ $$b1_build -eq 0 ]; then b1_status=0; wait $$b1 || b1_status=$$?; fi; \
+	cat $(CHECKS)/own_a0.log; \
 	echo "== A0 sign-off:"; tail -n 40 $(CHECKS)/signoff_a0.log; \
 	echo "== B0 sign-off:"; tail -n 40 $(CHECKS)/signoff_b0.log 2>/dev/null || echo "not run: the B0 build failed"; \
-	echo "signoff: A0 $$([ $$a0_status -eq 0 ] && echo passed || echo FAILED), B0 build $$([ $$b0_build -eq 0 ] && echo passed || echo FAILED), B0 $$([ $$b0_status -eq 0 ] && echo passed || echo FAILED), own checks and views $$([ $$own -eq 0 ] && echo passed || echo FAILED)"; \
-	[ $$a0_status -eq 0 ] && [ $$b0_status -eq 0 ] && [ $$own -eq 0 ]
+	echo "== B1 sign-off:"; tail -n 40 $(CHECKS)/signoff_b1.log 2>/dev/null || echo "not run: the B1 build failed"; \
+	verdict() { [ $$1 -eq 0 ] && echo passed || echo FAILED; }; \
+	echo "signoff: A0 $$(verdict $$a0_status), B0 build $$(verdict $$b0_build), B0 $$(verdict $$b0_status), B1 build $$(verdict $$b1_build), B1 $$(verdict $$b1_status), A0 own checks $$(verdict $$own_a0_status), B0 and B1 own checks and views $$(verdict $$own)"; \
+	[ $$a0_status -eq 0 ] && [ $$b0_status -eq 0 ] && [ $$b1_status -eq 0 ] && [ $$own_a0_status -eq 0 ] && [ $$own -eq 0 ]
 
-# Landing checks: bench and mutants beside the flow through global placement with its chains stitched
-# (the stitch stage, without the place stage's repair), floorplan, macro-pin resets and early sign-off.
+# Landing checks: bench and mutants, and B1's bench on its patched copy, beside the flow through global
+# placement with its spares and chains (the stitch stage, without the place stage's repair), floorplan,
+# macro-pin resets and early sign-off.
 # The two groups run side by side (6 sign-off jobs beside the flow's $(NUM) threads).
 CI_FUNCTION_JOBS ?= 6
 ci:
@@ -324,7 +338,9 @@ ci:
 		"$(MAKE) test-model" \
 		"$(MAKE) signoff-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)" \
 		"$(MAKE) check-fourstate" \
-		"$(MAKE) check-fourstate-bad" > $(CHECKS)/ci_function.log 2>&1 & function=$$!; \
+		"$(MAKE) check-fourstate-bad" \
+		"$(MAKE) b1-src" \
+		"signoff run signoff/wpc_b1.toml --only design,bench -j $(CI_FUNCTION_JOBS) --out build/signoff/b1_function" > $(CHECKS)/ci_function.log 2>&1 & function=$$!; \
 	flow=0; scripts/run_checks.sh "ci flow" \
 		"$(MAKE) stitch" \
 		"$(MAKE) check-floorplan FLOORPLAN_STAGE=stitch" \
@@ -462,5 +478,76 @@ endef
 $(eval $(call views_of,a0,$(BUILD),constraints))
 $(eval $(call views_of,b0,$(B0),constraints/b0))
 
-views: views-a0 views-b0
+views: views-a0 views-b0 views-b1
 
+# B1 METAL ECO
+# B1 adds coefficient freeze on spare cells of the routed B0 database, with every cell where B0 placed it
+# (doc/eco.rst, B1). Its RTL, model and bench changes are patches applied to a copy, and that copy
+# synthesized as A0 is gives the netlist that equivalence compares with.
+B1 ?= build/b1
+B1_SRC := $(B1)/src
+B1_PATCHES := eco/b1/rtl.patch eco/b1/model.patch eco/b1/bench.patch
+B1_DESIGN := eco/b1/design.json
+B1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+b1_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["$(1)"]))' 2>/dev/null)
+
+.PHONY: b1 b1-src b1-synth b1-report b1-report-bad check-b1 signoff-b1 views-b1
+
+# A hunk must apply exactly, or the copy is not made.
+B1_SOURCES = $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*') design.json
+$(B1)/src.hash: $(B1_PATCHES) $(B1_DESIGN) $(B1_SOURCES) FORCE
+	$(call stamp,DESIGN)
+$(B1_SRC)/patched: $(B1)/src.hash
+	rm -rf $(B1_SRC)
+	mkdir -p $(B1_SRC)
+	cp -r rtl model tb tests design.json $(B1_SRC)/
+	for patch in $(B1_PATCHES); do patch -d $(B1_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	cp $(B1)/src.hash $@
+b1-src: $(B1_SRC)/patched
+
+$(B1)/synth.hash: $(B1_SRC)/patched flow/synth.tcl flow/$(BLOCK)/setup.tcl FORCE
+	$(call stamp,SYNTHESIS)
+$(B1)/synth.v: $(B1)/synth.hash
+	$(call run_in,$(B1),FLOW_BUILD=$(B1) FLOW_RTL_FILES="$(call b1_field,files)" $(YOSYS) -c flow/synth.tcl,synth)
+b1-synth: $(B1)/synth.v
+
+$(B1)/eco.hash: $(B0)/final.odb flow/wpc/b1_eco.py FORCE
+	$(call stamp,ROUTING)
+$(B1)/eco.odb $(B1)/eco_nets.txt &: $(B1)/eco.hash
+	@mkdir -p $(B1)/reports
+	$(call run_in,$(B1),$(OPENROAD_PYTHON) flow/wpc/b1_eco.py --db $(B0)/final.odb --liberty $(B1_LIBERTY) \
+		--out $(B1)/eco.odb --nets $(B1)/eco_nets.txt --report $(B1)/reports/b1_eco.rpt,eco)
+
+$(B1)/route.hash: $(B1)/eco.odb $(B1)/eco_nets.txt flow/wpc/b1_route.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) FORCE
+	$(call stamp,ROUTING)
+$(B1)/final.odb: $(B1)/route.hash
+	$(call run_in,$(B1),FLOW_BUILD=$(B1) $(OPENROAD) flow/wpc/b1_route.tcl,route)
+
+$(B1)/parasitics/final_slow.spef $(B1)/parasitics/final_typ.spef $(B1)/parasitics/final_fast.spef &: $(B1)/final.odb flow/views_spef.tcl
+	$(call run_in,$(B1),FLOW_BUILD=$(B1) FLOW_DB=$(B1)/final.odb FLOW_SPEF=$(B1)/parasitics/final $(OPENROAD) flow/views_spef.tcl,final_spef)
+
+$(B1)/final.gds: $(B1)/final.odb flow/def.tcl flow/gds.py
+	$(call run_in,$(B1),FLOW_BUILD=$(B1) FLOW_STAGE=final $(OPENROAD) flow/def.tcl && FLOW_BUILD=$(B1) $(KLAYOUT) -zz -r flow/gds.py,gds)
+
+b1: $(B1)/final.gds $(B1)/synth.v $(B1_SRC)/patched
+
+# B1 SIGN-OFF
+# B1 runs B0's own checks on its own database, and on its patched RTL and netlist the four-state check.
+check-b1: $(B1)/final.gds $(B1)/synth.v $(B1)/parasitics/final_slow.spef
+	scripts/run_checks.sh "B1 own checks" \
+		"$(MAKE) b1-report" \
+		"$(MAKE) b1-report-bad" \
+		"scripts/check_fourstate.sh --patch eco/b1/rtl.patch" \
+		"scripts/check_fourstate.sh --netlist $(B1)/synth.v" \
+		"$(OPENROAD_PYTHON) scripts/check_macro_resets.py $(B1)/final.odb" \
+		"$(OPENROAD_PYTHON) scripts/check_hold_cells.py --db $(B1)/final.odb" \
+		"$(PYTHON) scripts/check_clock.py --db $(B1)/final.odb --spef '$(B1)/parasitics/final_{corner}.spef' --corners slow typ fast --mode func=constraints/b0/wpc_func.sdc --mode shift=constraints/b0/wpc_shift.sdc --work $(CHECKS)/clock_b1" \
+		"$(PYTHON) scripts/check_scan.py --db $(B1)/final.odb --report $(BUILD)/reports/scan_chains.rpt --work $(CHECKS)/scan_b1" \
+		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(B1)/final.odb --gds $(B1)/final.gds"
+
+signoff-b1: $(B1)/final.gds $(B1)/synth.v $(B1_SRC)/patched
+	scripts/run_checks.sh "B1 sign-off" \
+		"signoff run signoff/wpc_b1.toml $(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS)" \
+		"$(MAKE) check-b1"
+
+$(eval $(call views_of,b1,$(B1),constraints/b0))

@@ -92,6 +92,14 @@ say(f"hold cells {sum(1 for item in final.values() if item[0].startswith('sg13g2
 if hold_share > args.hold_pct:
     failures.append(f"delay cells take {hold_share:.2f}% of the standard-cell area (limit {args.hold_pct:g}%)")
 
+# SPARES
+# A metal fix after B0 needs the spare cells where A0 placed them, with the same masters.
+spares = sorted(name for name in start if name.startswith("spare_") and not start[name][0].startswith("sg13g2_tie"))
+spares_changed = [name for name in spares if final.get(name, ("removed",))[:3] != start[name][:3]]
+say(f"spares     {len(spares):7d} in the start, {len(spares_changed)} changed or removed")
+for name in spares_changed:
+    failures.append(f"spare {name} changed: {start[name][:3]} to {final.get(name, ('removed',))[:3]}")
+
 masters = {}
 for name in added:
     masters[final[name][0]] = masters.get(final[name][0], 0) + 1
