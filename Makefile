@@ -529,6 +529,15 @@ $(B1)/parasitics/final_slow.spef $(B1)/parasitics/final_typ.spef $(B1)/parasitic
 $(B1)/final.gds: $(B1)/final.odb flow/def.tcl flow/gds.py
 	$(call run_in,$(B1),FLOW_BUILD=$(B1) FLOW_STAGE=final $(OPENROAD) flow/def.tcl && FLOW_BUILD=$(B1) $(KLAYOUT) -zz -r flow/gds.py,gds)
 
+# Timing and electrical figures of the B1 database, beside B0's final figures for the record.
+# $(1) mode, $(2) corner
+define b1_figures
+$(B1)/reports/eco_final_$(1)_$(2).txt: $(B1)/final.odb $(B1)/parasitics/final_$(2).spef flow/eco.tcl $(B0_SDC) $(SDC)
+	$$(call run_in,$(B1),FLOW_BUILD=$(B1) FLOW_STAGE=final FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_SDC=constraints/b0/wpc_$(1).sdc $$(OPENROAD) flow/eco.tcl,eco_final_$(1)_$(2))
+endef
+$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(eval $(call b1_figures,$(mode),$(corner)))))
+B1_FIGURES := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(B1)/reports/eco_final_$(mode)_$(corner).txt))
+
 b1: $(B1)/final.gds $(B1)/synth.v $(B1_SRC)/patched
 
 # B1 SIGN-OFF

@@ -171,8 +171,12 @@ interface and the change alone.
        and STEP word decodes of the base, which it finds by their function,
        and ORs FREEZE into ``access_rdata[16]`` only at a read of the STEP
        word on the register page.
-     - B1 bench run ``freeze`` (STEP writes refused while enabled and during
-       a clear leave FREEZE); B1 equivalence, a full proof of the B1 netlist
+     - B1 bench run ``freeze``: STEP writes refused while enabled and during
+       a clear leave FREEZE; with FREEZE at 1, word 0x04 of every bank page
+       reads back its written value, the unmapped pages answer with an error
+       and zero data, and a STEP write answers zero. It fails on a variant that
+       ORs FREEZE into bit 16 of writes, and on variants that leak it into bank
+       or error responses. B1 equivalence, a full proof of the B1 netlist
        against the patched RTL.
    * - 19
      - The records did not show that the signed-off A0 carries the spares and
