@@ -70,7 +70,7 @@ check_placement
 set spares 0
 foreach inst [$db_block getInsts] {
   if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
   if {[$inst findITerm CLK] eq "NULL"} {
     $inst setDoNotTouch 1
   }
