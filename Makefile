@@ -540,6 +540,28 @@ B1_FIGURES := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(B1)/
 
 b1: $(B1)/final.gds $(B1)/synth.v $(B1_SRC)/patched
 
+# B1 REPORT
+# Spares used, nets changed and masks changed against B0, from both databases and both GDS files.
+b1-report: $(B0)/final.odb $(B0)/final.gds $(B1)/final.odb $(B1)/final.gds $(B1_FIGURES)
+	$(OPENROAD_PYTHON) scripts/b1_report.py --base $(B0)/final.odb --eco $(B1)/final.odb \
+		--base-gds $(B0)/final.gds --eco-gds $(B1)/final.gds --report $(B1)/reports/b1.rpt
+
+b1-report-bad: $(B0)/final.odb $(B0)/final.gds
+	@mkdir -p $(CHECKS)/b1_report
+	$(OPENROAD_PYTHON) tests/cases/b1_report/bad_inputs.py --db $(B0)/final.odb --gds $(B0)/final.gds --out $(CHECKS)/b1_report
+	@if $(OPENROAD_PYTHON) scripts/b1_report.py --base $(B0)/final.odb --eco $(CHECKS)/b1_report/moved.odb \
+		--base-gds $(B0)/final.gds --eco-gds $(B0)/final.gds --report $(CHECKS)/b1_report/moved.rpt; then \
+		echo "b1_report passed a moved cell"; exit 1; \
+	elif ! grep -q "FAIL: instances moved: 1 (" $(CHECKS)/b1_report/moved.rpt; then \
+		echo "b1_report failed, but not on the moved cell"; exit 1; \
+	else echo "b1_report failed as expected on the database"; fi
+	@if $(OPENROAD_PYTHON) scripts/b1_report.py --base $(B0)/final.odb --eco $(B0)/final.odb \
+		--base-gds $(B0)/final.gds --eco-gds $(CHECKS)/b1_report/activ.gds --report $(CHECKS)/b1_report/activ.rpt; then \
+		echo "b1_report passed an added Activ shape"; exit 1; \
+	elif ! grep -q "FAIL: layer Activ.drawing (1/0) changed" $(CHECKS)/b1_report/activ.rpt; then \
+		echo "b1_report failed, but not on the Activ shape"; exit 1; \
+	else echo "b1_report failed as expected on the GDS"; fi
+
 # B1 SIGN-OFF
 # B1 runs B0's own checks on its own database, and on its patched RTL and netlist the four-state check.
 check-b1: $(B1)/final.gds $(B1)/synth.v $(B1)/parasitics/final_slow.spef
