@@ -171,8 +171,8 @@ found = {
 # A free spare has every input on a tie net. The nearest free one of a type to a point is taken.
 spares = {}
 for name, inst in insts.items():
-    spare = re.match(r"spare_b\d_r\d_c\d+_(\w+?)_\d+$", name)
-    if not spare:
+    spare = re.match(r"spare_b\d_r\d_c\d+_([a-z0-9]+_\d+)_\d+$", name)
+    if not spare or inst.getMaster().getName().startswith("sg13g2_tie"):
         continue
     free = True
     for iterm in inst.getITerms():
@@ -211,13 +211,17 @@ def take_spare(kind, point, purpose):
 changed = set()
 
 
+# A spare gate is dont_touch against repair, which also refuses new connections: it is lifted for the edit.
 def connect(inst, pin_name, net):
     iterm = inst.findITerm(pin_name)
+    kept = inst.isDoNotTouch()
+    inst.setDoNotTouch(False)
     old = iterm.getNet()
     if old is not None:
         changed.add(plain(old.getName()))
         iterm.disconnect()
     iterm.connect(net)
+    inst.setDoNotTouch(kept)
     changed.add(plain(net.getName()))
 
 
@@ -232,7 +236,10 @@ def output_net(inst, name):
     net = iterm.getNet()
     if net is None:
         net = new_net(name)
+        kept = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
         iterm.connect(net)
+        inst.setDoNotTouch(kept)
     changed.add(plain(net.getName()))
     return net
 
@@ -298,7 +305,9 @@ connect(read_merge, "A", rdata)
 connect(read_merge, "B", output_net(read_term, "b1_freeze_read"))
 for load in loads:
     connect(load.getInst(), load.getMTerm().getName(), merged)
+read_merge.setDoNotTouch(False)
 read_merge.findITerm("X").connect(merged)
+read_merge.setDoNotTouch(True)
 
 # UPDATE LANES
 # Each lane's update is cut where it enters update_step, so that no update is written or forwarded.
