@@ -1,5 +1,5 @@
-B0 ECO
-======
+ECOs
+====
 
 B0 is the second revision of the WPC engine. Failure analysis on the previous
 drive SoC led the SoC team to raise the fast-corner hold margin and tighten the
@@ -161,3 +161,73 @@ the ECO at every corner and mode; "Run 13: make signoff from a clean checkout
 (release 1.0)" holds them for the released B0 (35 cells added, 20 moved, 27
 resized), which passed sign-off. An earlier trial on the routed A0 database
 of run 4 stopped in detailed routing on that database's open clock port nets.
+
+B1 metal fix
+------------
+
+B1 is a functional change on the routed B0 database that touches no base
+layer. It adds FREEZE (``STEP[16]``), which holds every coefficient bank
+through a run so that firmware can measure the residual error of a trained or
+written coefficient set, and reads revision 0x02 in ``ID[15:8]``
+(:doc:`interface`, Revisions). B1 is built from the spare cells and the
+revision tie cells of A0 (:doc:`plan`, Spare cells and metal fixes), which B0
+carries unchanged: no cell is added, removed, moved or resized, fill
+included, and the clock tree stays as it is.
+
+The change
+~~~~~~~~~~
+
+The RTL, model and bench changes are patches in ``eco/b1`` that ``make
+b1-src`` applies to a copy of the sources in ``build/b1/src``; the A0 sources
+stay as they are, so make still rebuilds A0 and B0. In the RTL, FREEZE is one
+register beside STEP's, loaded under STEP's write rule, read back in bit 16,
+and it cuts each lane's update where it enters the STEP stage
+(``update_cor``), so that no update is written or forwarded. The patched copy
+synthesized as A0 is (``build/b1/synth.v``) is the netlist that equivalence
+compares with.
+
+``flow/wpc/b1_eco.py`` makes the same change on ``build/b0/final.odb``:
+
+* It finds the decodes that it needs by their function, not by their names,
+  which synthesis chose: it simulates the combinational cells forward from the
+  address, write, start, enable and busy nets over every assignment of them,
+  and takes the net that computes the register page write, idle, the STEP word
+  and the register page, of either polarity. Only nets whose whole cone ends on
+  those nets or on ties can match, so a match is exact.
+* It takes the nearest free spare of each type: a free spare has every input
+  on a tie net.
+* The FREEZE register is the spare flop nearest to STEP's flops, already on the
+  ungated ``clk`` and in a scan chain. Its ``RESET_B`` moves to the STEP flops'
+  reset net, and its ``D`` to a spare MUX2 that loads ``access_wdata[16]`` when
+  a NAND2 and a NOR2 decode the accepted STEP write.
+* ``access_rdata[16]`` is ORed with FREEZE at a read of the STEP word on the
+  register page (two NOR2, an AND2 and an OR2).
+* Each lane's ``update_step`` register takes its ``D`` from a spare AND2 of
+  ``update_cor`` and inverted FREEZE. Inverted FREEZE leaves the register block
+  on a spare BUF8 and reaches each band's two lanes through one more.
+* Bits 0 and 1 of the revision byte move to the other cell of their tie pair.
+
+``flow/wpc/b1_route.tcl`` then destroys the wires of every net whose pins
+changed, routes the block globally and routes those nets in detail, mends any
+antenna by jumpers alone (a diode would be a new cell), and stops if any cell
+changed.
+
+Sign-off of B1
+~~~~~~~~~~~~~~
+
+``signoff/wpc_b1.toml`` takes the A0 and B0 limits and the B0 constraints
+(hold at 60 ps, core transitions at 0.9 ns). Its ``design`` is
+``eco/b1/design.json``, which names the patched RTL and bench, so the bench,
+coverage, mutants and the RTL check run on B1's own sources. ``equiv`` proves
+the B1 netlist equal to the resynthesized patched RTL. The ``[frozen]`` table
+compares with ``build/b0/final.odb`` and keeps ``base_layers`` (the same cells
+in the same places, fill too), ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline``.
+
+B1 runs B0's own checks on its database (scan shift through every chain, clock
+check at three corners in both modes, hold cells, TopMetal2) and the four-state
+check on its patched RTL and netlist. ``scripts/b1_report.py`` lists the
+spares used and their reach, the nets whose pins or wires changed, and each
+GDS layer that differs from B0's: it fails if any instance changed, if a base
+layer changed, or if a layer above Metal5 changed. ``make b1-report-bad``
+shows it fail on a moved cell and on an added Activ shape.
