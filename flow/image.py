@@ -60,6 +60,7 @@ def layer(name):
 
 
 top.shapes(layer("die")).insert(db.DBox(*die))
+spares = []
 for entry in components.split(";"):
     match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry, re.S)
     if not match:
@@ -73,9 +74,16 @@ for entry in components.split(";"):
     x, y = float(x) / units, float(y) / units
     kind = "macro" if master.startswith("RM_") else band(name)
     top.shapes(layer(kind)).insert(db.DBox(x, y, x + width, y + height))
+    # Spare cells are marked by a square of 16 um, large enough to see at this scale
+    if name.startswith("spare_") and not master.startswith("sg13g2_tie"):
+        spares.append(db.DBox(x + width / 2 - 8, y + height / 2 - 8, x + width / 2 + 8, y + height / 2 + 8))
+
+for box in spares:
+    top.shapes(layer("spare")).insert(box)
 
 # VIEW
-colors = {"die": 0x000000, "macro": 0x6f7f8f, "band_a": 0x2a7fd4, "band_b": 0xd4702a, "other": 0x2aa02a}
+colors = {"die": 0x000000, "macro": 0x6f7f8f, "band_a": 0x2a7fd4, "band_b": 0xd4702a, "other": 0x2aa02a,
+          "spare": 0x000000}
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

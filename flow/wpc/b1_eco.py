@@ -356,6 +356,20 @@ for index in range(8):
         say(f"revision bit {index}: {plain(load.getInst().getName())}/{load.getMTerm().getName()} to {plain(wanted.getName())}")
 
 # RESULT
+# A net left with its driver alone, such as a tie net whose loads were all spare inputs, is removed, since
+# the router needs a guide for every pin of a net. Its driver's output is then open, as a spare's is.
+for name in sorted(changed):
+    net = block.findNet(name) or nets.get(name)
+    if net is not None and len(net.getITerms()) + len(net.getBTerms()) < 2:
+        say(f"net {name} has no load left and is removed")
+        changed.discard(name)
+        for iterm in net.getITerms():
+            driver = iterm.getInst()
+            kept = driver.isDoNotTouch()
+            driver.setDoNotTouch(False)
+            iterm.disconnect()
+            driver.setDoNotTouch(kept)
+        odb.dbNet_destroy(net)
 say(f"changed nets: {len(changed)}")
 with open(args.nets, "w") as listing:
     for name in sorted(changed):
