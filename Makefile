@@ -158,14 +158,14 @@ close: $(BUILD)/close.odb
 
 # Routing what the closing round changed can lengthen those nets, so the round is trimmed on its own
 # extraction: slew, SRAM outputs, setup on the failing paths and hold (run 17).
-$(BUILD)/trim.hash: $(BUILD)/close.odb flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/trim.hash: $(BUILD)/close.odb flow/trim.tcl flow/repair_lib.tcl flow/supplies.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING|CLOSING)
 $(BUILD)/trim.odb: $(BUILD)/trim.hash
 	$(call run_stage,{ FLOW_DB=$(BUILD)/close.odb FLOW_SPEF=$(BUILD)/parasitics/close $(OPENROAD) flow/views_spef.tcl \
 		&& FLOW_TRIM_FROM=close FLOW_TRIM_TO=trim $(OPENROAD) flow/trim.tcl; },trim)
 trim: $(BUILD)/trim.odb
 
-$(BUILD)/fill.hash: $(BUILD)/trim.odb flow/fill.tcl $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/fill.hash: $(BUILD)/trim.odb flow/fill.tcl flow/supplies.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/final.odb: $(BUILD)/fill.hash
 	$(call run_stage,$(OPENROAD) flow/fill.tcl,fill)
@@ -390,7 +390,7 @@ $(B0)/eco.odb: $(B0)/eco.hash
 # setup again on the nets it changed (run 19: +0.022 ns repaired, -0.018 ns routed, on two endpoints), so
 # a second round trims the first on the first's extraction (run 21). FLOW_REVISION=b0 keeps the wires of
 # the failing paths' nets that a round does not change. Each round writes its reports over the last.
-B0_TRIM_DEPS := flow/trim.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC)
+B0_TRIM_DEPS := flow/trim.tcl flow/repair_lib.tcl flow/supplies.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC)
 # $(1) the round's input stage, $(2) its output stage, $(3) its stamp and log
 define b0_trim_round
 $(B0)/$(3).hash: $(B0)/$(1).odb $(B0_TRIM_DEPS) FORCE

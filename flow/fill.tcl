@@ -1,9 +1,10 @@
 source [file dirname [info script]]/lib.tcl
+source $flow_dir/supplies.tcl
 
 load_stage trim 1
 
 filler_placement $filler_cells
-global_connect
+connect_supplies
 check_placement
 
 write_db $build/final.odb

@@ -2,6 +2,7 @@ source [file dirname [info script]]/lib.tcl
 source $flow_dir/views_lib.tcl
 source $flow_dir/eco_lib.tcl
 source $flow_dir/repair_lib.tcl
+source $flow_dir/supplies.tcl
 
 # START
 # A0 trims its closed database; B0 trims its ECO's result with its own constraints, and fills it again.
@@ -42,6 +43,38 @@ read_parasitics $build/parasitics/$trim_from $corners
 set held [freeze_clock_tree]
 set held [free_clock_gates $held]
 buffer_macro_outputs sg13g2_buf_2 $trim_macro_output_ff slow
+
+# WEAK DRIVERS
+# A drive-1 gate that drives a long wire on a failing path can take most of the path's delay, and repair
+# may find no move for it (run 23: a nand3_1 into 51 fF took 0.61 ns of a path at -0.112 ns). Each such
+# gate on a path under the margin that loads more than 30 fF gets a drive-4 buffer at its output pin,
+# which then drives the wire.
+set scene [sta::find_scene slow]
+set weak_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $close_setup_margin] {
+  foreach pin [[$path_end path] pins] {
+    if {![sta::Pin_is_driver $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {![string match *_1 [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set load [expr {1e15 * [sta::Net_capacitance [$pin net] $scene max]}]
+    if {$load > 30.0} {
+      dict set weak_drivers [$inst getName]/[[$iterm getMTerm] getName] [list $iterm [get_full_name [$pin net]] $load]
+    }
+  }
+}
+set count 0
+dict for {name item} $weak_drivers {
+  lassign $item iterm net load
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name weak_driver_$count
+  puts [format "trim: %s drives %.1f fF on a failing path, buffered at the pin" $name $load]
+  incr count
+}
+puts "trim: $count weak drivers buffered"
+
 hold_back_weak_buffers
 if {[catch {repair_design -slew_margin $trim_slew_margin -cap_margin $repair_cap_margin} message]} {
   if {![string match "*RSZ-3006*" $message]} {
@@ -62,7 +95,7 @@ route_changed trim
 repair_eco_antennas 3 trim
 if {[info exists ::env(FLOW_TRIM_FILL)]} {
   filler_placement $filler_cells
-  global_connect
+  connect_supplies
   check_placement
 }
 save_stage $trim_to
