@@ -207,20 +207,15 @@ compares with.
   on a spare BUF8 and reaches each band's two lanes through one more.
 * Bits 0 and 1 of the revision byte move to the other cell of their tie pair.
 
-``flow/wpc/b1_route.py`` then routes the changed nets alone:
-
-* It computes the pins' access points while every net is an ordinary one.
-* Every net that the change leaves as it was is held: its wire is set aside
-  and its shapes stand in as special wires, which the router treats as fixed.
-  Without this the router rips up and reroutes wires beside the ones it
-  routes. On release 1.1's B0, one changed net took 40 other nets with it and
-  changed every layer from Metal1 to Metal5; held, the same change rerouted
-  its own two nets on Metal2 and Metal3.
-* The changed nets are routed on Metal2 and Metal3 alone, so that no mask
-  above Via2 changes, and any antenna is mended by jumpers (a diode would be
-  a new cell).
-* The held wires go back unchanged, and the step stops if any cell was added,
-  removed, resized or moved.
+``flow/wpc/b1_route.py`` then destroys the wires of every net whose pins
+changed, routes the block globally and those nets in detail, as B0's rounds
+do, mends any antenna by jumpers alone (a diode would be a new cell), and
+stops if any cell was added, removed, resized or moved. The router may move
+neighbouring wires to make room. Holding every unchanged net as fixed special
+wires kept a one-net trial on Metal2 and Metal3 alone, but on the B1 change
+it left 971 violations after the first pass, which the router could not clear
+without moving a held wire (a trial on run 23's routed A0; the cause was not
+traced), so B1 is routed the plain way.
 
 A net that the change leaves with its driver alone, such as the revision bit's
 tie net that lost its only load, is removed by the change script, since the

@@ -1,28 +1,30 @@
 Integration notes
 =================
 
-The WPC engine (``wpc``) is delivered as a hardened block in two revisions. A0
-is built to the base limits of the specification. B0 is the same netlist
+The WPC engine (``wpc``) is delivered as a hardened block in three revisions.
+A0 is built to the base limits of the specification. B0 is the same netlist
 after an ECO on the routed A0 database, with 60 ps of hold margin and a core
-transition limit of 0.9 ns (see :doc:`eco`). Both have the same outline, pins,
-supply pins, clock tree and macros, so the SoC can take either in the same
-place. Ports and registers are specified in :doc:`interface`, which holds for
-both revisions.
+transition limit of 0.9 ns. B1 is a metal-only change of B0 that adds
+coefficient freeze (``STEP[16]``) and reads revision 0x02 (see :doc:`eco`).
+All three have the same outline, pins, supply pins, clock tree and macros, so
+the SoC can take any of them in the same place, and B1 keeps B0's base layers.
+Ports and registers are specified in :doc:`interface`, whose Revisions section
+gives the differences.
 
 Views
 -----
 
-``make views`` writes both revisions, ``make views-a0`` and ``make views-b0``
-one each. A0 is written from ``build/wpc/final.odb`` (the trimmed, filled A0
-database) and B0 from ``build/b0/final.odb`` (the ECO's result, trimmed and
-filled). Each timing model is written in a session with only its corner's
+``make views`` writes every revision, ``make views-a0``, ``make views-b0`` and
+``make views-b1`` one each. A0 is written from ``build/wpc/final.odb`` (the
+trimmed, filled A0 database), B0 from ``build/b0/final.odb`` (the ECO's result,
+trimmed and filled) and B1 from ``build/b1/final.odb``. Each timing model is written in a session with only its corner's
 Liberty and SPEF loaded, from the functional SDC of its revision.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file in ``build/views/a0/`` and ``build/views/b0/``
+     - file in ``build/views/a0/``, ``b0/`` and ``b1/``
      - notes
    * - layout
      - ``wpc.gds``
