@@ -631,3 +631,12 @@ equal to those of runs 19 (A0) and 21 (B0): A0 setup +0.005 ns at slow, hold
 +0.060 ns at 60 ps, 903,916 um2 and 22.81 mW, 122 cells added and 27 moved.
 The commits after cf6df2d change records and documents only. The README
 lists what stays open.
+
+Release 1.2 adds spare cells and the revision tie cells to A0 (Spare cells
+and metal fixes above), carries them unchanged into B0, and adds B1, a
+metal-only change of B0 (:doc:`eco`, B1 metal fix). Run 23 built A0 with them
+and missed setup by 95 ps on a drive-1 gate into a long wire, which the trim
+round now buffers; run 24 signed off that A0 at 917,526 um2, 23.64 mW and
++0.014 ns. Its B0 misses the area goal by 55 um2 and the core transition limit
+on one pin by 15 ps, both listed in ``signoff/pending``. Release 1.2 is not
+yet cut.

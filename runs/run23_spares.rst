@@ -17,7 +17,7 @@ group the distance is 103 um at the median, 197 um at the 99th percentile and
 275 um at most (``reports/spares.rpt``). The place stage first stopped on the
 spares' placement status (``setPlacementStatus FIXED``: the database's name
 for a fixed cell is FIRM, 4bf245f) and was run again. The picture marks the
-spares in black (``runs/spares.png``, from run 24's final database; the
+spares in black (``runs/final.png``, from run 24's final A0 database; the
 spares are fixed, so they stand where this run put them).
 
 Synthesis counted 50,338 cells (47,288 without buffers and ties), against

@@ -215,3 +215,21 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout main deck)
      - 901,407; B0 903,916, 122 added, 27 moved
      - :doc:`run22_release`
+   * - 23
+     - e701e2c to 4bf245f, build from empty
+     - A0 with spares and revision ties to GDS; sign-off stopped after setup and supply-pin misses
+     - -0.087 at global route (flow); -0.095 / -0.18 on the final extraction
+     - +0.110 (slow, extracted)
+     - 0
+     - 0 (router)
+     - 50,338 synthesized; 616 spares, 8,622
+     - :doc:`run23_spares`
+   * - 24
+     - 28d7bd9, B1 routing d89696f, run 23's stages up to the closing round
+     - make signoff --record: A0 SIGNOFF PASS; B0 fails one slew pin and the area goal; B1 not finished
+     - +0.014 / 0 (sign-off); B0 +0.028 (flow, extracted)
+     - +0.057 (fast, sign-off); B0 +0.055
+     - 0
+     - 0 (router), clean (KLayout)
+     - 917,526; B0 920,055
+     - :doc:`run24_record`

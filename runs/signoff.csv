@@ -1,18 +1,18 @@
 name,figure,value
 wpc,bench_msamples_per_s,547.945
-wpc,cell_area_um2,901407
+wpc,cell_area_um2,917526
 wpc,core_area_um2,3.55052e+06
 wpc,die_area_um2,3.63433e+06
-wpc,excepted_endpoints,1682
+wpc,excepted_endpoints,1678
 wpc,exceptions,12
-wpc,hold_slack_ns,0.04274
+wpc,hold_slack_ns,0.056621
 wpc,max_delays_ns,57.3
 wpc,period_ns,7.3
-wpc,power_mw,22.7944
-wpc,setup_slack_ns,0.005171
-wpc,synth_cells,50331
-wpc,timed_endpoints,23895
-wpc,wire_length_um,3.904e+06
+wpc,power_mw,23.6392
+wpc,setup_slack_ns,0.014348
+wpc,synth_cells,50326
+wpc,timed_endpoints,23981
+wpc,wire_length_um,3.93924e+06
 wpc_b0,bench_msamples_per_s,547.945
 wpc_b0,cell_area_um2,903916
 wpc_b0,cells_added_share,0.0018724
