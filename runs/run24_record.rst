@@ -55,8 +55,10 @@ B0
 
 The ECO (1,851 s) and its two trim rounds (1,673 s and 899 s; the second
 found no path under its margin) ended at setup +0.028 ns and hold +0.055 ns at
-fast on their own extraction, with every spare where A0 put it. Sign-off
-failed two items:
+fast on their own extraction. ``scripts/eco_report.py`` counts 138 cells
+added (0.23%; 90 delay cells, 14 diodes, 34 buffers), 31 moved (0.05%) and 70
+resized, and all 616 spares with their masters and places as A0 has them.
+Sign-off failed two items:
 
 * ``electrical``: one pin over the 0.9 ns core transition limit at slow in
   both modes, ``wire37026/A`` at 0.915 ns. The trim rounds repair slew 15%
@@ -71,4 +73,43 @@ stopped the tool (signal 11) and was not pursued in this run.
 B1
 --
 
-B1 was being built when this record was written.
+The change script (under a minute) found the decodes by function: the
+register page write, idle (and its inverse), the STEP word (and its inverse)
+and the register page (and its inverse), one net each. It took 16 spares and
+changed 44 nets; the two revision tie nets left without a load were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - spare
+     - distance from its target (um)
+   * - FREEZE register
+     - ``spare_b1_r0_c04_sdfrbpq_1_0``
+     - 172 from ``u_regs/step_s[0]``
+   * - STEP write decode (NAND2, NOR2), load select (MUX2), inverted FREEZE
+     - ``spare_b1_r0_c04`` group
+     - 6 to 20
+   * - read of bit 16 (two NOR2, AND2, OR2)
+     - ``spare_b1_r0_c05`` group
+     - 90 to 121 from the ``access_rdata[16]`` driver
+   * - update gates of lanes 0 to 3 (AND2)
+     - ``b0_r0_c01``, ``b0_r1_c05``, ``b1_r0_c01``, ``b1_r1_c08``
+     - 41, 121, 84, 158 from each ``update_step``
+   * - FREEZE to the lanes (BUF8), to lanes 0 and 1, to lanes 2 and 3
+     - ``b1_r0_c04``, ``b0_r0_c03``, ``b1_r1_c04``
+     - 16, 140, 201
+
+Bits 0 and 1 of the revision byte moved to the other cell of their pair.
+
+Run 24 stopped in B1's detailed routing. Pin access over the whole block, at 8
+threads beside B0's sign-off, took about 30 minutes, and the detailed router's
+passes left 401, 142 and 135 violations, still falling, when the run was
+stopped; the router moves neighbouring wires to clear them. B1's GDS,
+extraction, sign-off, own checks, report of masks and views therefore did not
+run in run 24. A first way of routing, with every unchanged net held as fixed
+special wires so that only Via1 to Metal3 would change, left 971 violations
+after its first pass on a trial of the same change on run 23's routed A0; on
+release 1.1's B0 a one-net change routed that way in two minutes and changed
+only Via1, Metal2, Via2 and Metal3 (``scripts/b1_report.py``), against 40
+rerouted nets and every layer from Metal1 to Metal5 without the hold.

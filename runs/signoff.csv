@@ -14,18 +14,18 @@ wpc,synth_cells,50326
 wpc,timed_endpoints,23981
 wpc,wire_length_um,3.93924e+06
 wpc_b0,bench_msamples_per_s,547.945
-wpc_b0,cell_area_um2,903916
-wpc_b0,cells_added_share,0.0018724
-wpc_b0,cells_moved_share,0.000463806
+wpc_b0,cell_area_um2,920055
+wpc_b0,cells_added_share,0.0020923
+wpc_b0,cells_moved_share,0.000523074
 wpc_b0,core_area_um2,3.55052e+06
 wpc_b0,die_area_um2,3.63433e+06
-wpc_b0,excepted_endpoints,1682
+wpc_b0,excepted_endpoints,1678
 wpc_b0,exceptions,12
-wpc_b0,hold_slack_ns,0.06002
+wpc_b0,hold_slack_ns,0.054543
 wpc_b0,max_delays_ns,57.3
 wpc_b0,period_ns,7.3
-wpc_b0,power_mw,22.8095
-wpc_b0,setup_slack_ns,0.030616
-wpc_b0,synth_cells,50331
-wpc_b0,timed_endpoints,23895
-wpc_b0,wire_length_um,3.90874e+06
+wpc_b0,power_mw,23.6568
+wpc_b0,setup_slack_ns,0.028436
+wpc_b0,synth_cells,50326
+wpc_b0,timed_endpoints,23981
+wpc_b0,wire_length_um,3.94378e+06

@@ -29,42 +29,51 @@ cells, so that a later stepping can be a metal-only fix, and B1 is that fix on
 B0: coefficient freeze (`STEP[16]`) and revision 0x02, made on spare cells
 without a base-layer change (doc/plan.rst, Spare cells and metal fixes;
 doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 24 built A0, B0
-and B1 at 28d7bd9 (B1 routing d89696f) with `make signoff SIGNOFF_FLAGS=--record NUM=8` from the
-closing round of run 23's build folder on: SIGNOFF PASS for A0; B0 fails one slew pin at 0.915 ns and the area goal by 55 um2 (both in `signoff/pending`); B1 was still being built when this was written. Release 1.2 needs that
+and B1 at 28d7bd9 (B1 routing d89696f) with `make signoff
+SIGNOFF_FLAGS=--record NUM=8` from the closing round of run 23's build folder
+on: SIGNOFF PASS for A0; B0 fails one slew pin at 0.915 ns and the area goal by 55 um2 (both in `signoff/pending`, B0 otherwise passes 28 checks); run 24 stopped in B1's detailed routing, so B1 is not signed off. Release 1.2 needs that
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which has not
 run.
 
-Open, and listed here rather than in `signoff/pending` (which is empty):
+Open (the first item also in `signoff/pending`):
 
-* B0 (run 24): one pin at 0.915 ns against the 0.9 ns core transition limit,
-  and 920,055 um2 of standard cells against the 920,000 goal; B1 inherits
-  both, since it changes no cell.
+* B0 (run 24): one pin at 0.915 ns against the 0.9 ns core transition
+  limit, and 920,055 um2 of standard cells against the 920,000 goal (A0's
+  spares and their ties take 10,009 um2, B0 adds 2,529); B1 inherits both,
+  since it changes no cell. Listed in `signoff/pending`.
+* B1 is built by `make b1` and its own checks and sign-off configuration are
+  in place, but no sign-off of B1 has run yet: run 24 stopped in B1's
+  detailed routing, whose passes were still clearing violations
+  (runs/run24_record.rst).
+* Routing B1 holding every unchanged net fixed, to change only Via1 to
+  Metal3, left 971 violations on the B1 change; B1 is routed the plain way,
+  which may move neighbouring wires on any layer up to Metal5.
 * The RTL check's compare points that rest on random cycles (422 of 20,176
   in runs 16 to 22, 428 in run 24) stay open (run 15): they are the
   Booth-encoded products and the sums behind them, and dropping Booth would
-  cost 58,000 um2. Equivalence of the
-  final netlists with the synthesized ones is a full proof in every revision.
+  cost 58,000 um2. Equivalence of the final netlists with the synthesized
+  one is a full proof in A0 and B0.
 * Under `--release`, sign-off's DRC check runs the kit's main deck without
   its extra rules for a block of this size; runs 19 and 21 ran them on
   release 1.1's databases and were clean.
 
 | target | limit | A0 release 1.1, cf6df2d, run 22 | A0 run 24 | B0 release 1.1, run 22 | B0 run 24 | B1 run 24 |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (release bars) | PASS | PASS (release bars) | FAIL: the two items below | not yet run |
-| standard-cell area | <= 920,000 um2 | 901,407 um2 | 917,526 um2, 8,622 of it spares | 903,916 um2 | **920,055 um2** (open) | not yet run |
-| power on the workload, typical | <= 28.5 mW | 22.79 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares | 22.81 mW | not yet run | not yet run |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.005 ns | +0.014 ns | +0.031 ns | not yet run | not yet run |
-| hold WNS, fast, 40 ps (A0) and 60 ps (B0, B1) uncertainty | >= 0 | +0.043 ns | +0.057 ns | +0.060 ns | not yet run | not yet run |
-| max transition, core | 1.2 ns (A0), 0.9 ns (B0, B1) | met | met | met, worst 0.764 ns | **0.915 ns on one pin** (open) | not yet run |
-| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.424 ns (own check) | not yet run | 2.426 ns (own check) | not yet run | not yet run |
-| clock skew, slow | <= 0.7 ns | 0.385 ns (sign-off) | 0.413 ns (sign-off) | 0.392 ns (sign-off) | not yet run | not yet run |
+| sign-off | SIGNOFF PASS | PASS (release bars) | PASS | PASS (release bars) | FAIL: the two items below | not run: run 24 stopped in B1's detailed routing |
+| standard-cell area | <= 920,000 um2 | 901,407 um2 | 917,526 um2, 8,622 of it spares | 903,916 um2 | **920,055 um2** (open) | B0's cells |
+| power on the workload, typical | <= 28.5 mW | 22.79 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares | 22.81 mW | 23.66 mW, 7.80 in the clock network | not run |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.005 ns | +0.014 ns | +0.031 ns | +0.028 ns | not run |
+| hold WNS, fast, 40 ps (A0) and 60 ps (B0, B1) uncertainty | >= 0 | +0.043 ns | +0.057 ns | +0.060 ns | +0.055 ns | not run |
+| max transition, core | 1.2 ns (A0), 0.9 ns (B0, B1) | met | met | met, worst 0.764 ns | **0.915 ns on one pin** (open) | B0's pin (not changed by B1) |
+| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.424 ns (own check) | 2.16 ns mean (sign-off); own check not run in run 24 | 2.426 ns (own check) | 2.16 ns mean (sign-off) | not run |
+| clock skew, slow | <= 0.7 ns | 0.385 ns (sign-off) | 0.413 ns (sign-off) | 0.392 ns (sign-off) | 0.417 ns (sign-off) | not run |
 | hold cells | < 8% of cell area | 0.94% | 0.98% | 1.07% | 1.14% | 1.14% |
-| static IR drop | <= 3% per rail | 0.09% | 0.11% | 0.09% | not yet run | not yet run |
-| DRC, LVS, routing, antenna | clean | clean | clean | clean | not yet run | not yet run |
-| equivalence | full proof | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | with the resynthesized patched RTL (B1's `synth.v`) |
-| mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% | 87%, 95% | 87%, 95% | not yet run |
-| cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | | 122 added, 27 moved | not yet run | none added, moved or resized (own report); base layers kept (sign-off) |
-| spares | about 1% of the cell area | | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | | unchanged (own report) | not yet run |
+| static IR drop | <= 3% per rail | 0.09% | 0.11% | 0.09% | 0.11% | not run |
+| DRC, LVS, routing, antenna | clean | clean | clean | clean | clean | not run |
+| equivalence | full proof | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | not run (configured against the resynthesized patched RTL) |
+| mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% | 87%, 95% | 87%, 95% | 87%, 95% on B1's RTL (coverage and mutants run alone) |
+| cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | | 122 added, 27 moved | 138 added (0.23%), 31 moved (0.05%) of 59,263 (own report); 124 and 31 (sign-off); all 616 spares unchanged (own report) | not run (B1's routing step stops on any cell change; sign-off keeps the base layers) |
+| spares | about 1% of the cell area | | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | | unchanged (own report) | 16 used (b1_eco report); 600 free |
 
 Run 24's figures come from its sign-off of each revision (`make signoff
 SIGNOFF_FLAGS=--record`) and its own checks; release 1.1's from run 22. Hold
