@@ -638,5 +638,6 @@ metal-only change of B0 (:doc:`eco`, B1 metal fix). Run 23 built A0 with them
 and missed setup by 95 ps on a drive-1 gate into a long wire, which the trim
 round now buffers; run 24 signed off that A0 at 917,526 um2, 23.64 mW and
 +0.014 ns. Its B0 misses the area goal by 55 um2 and the core transition limit
-on one pin by 15 ps, both listed in ``signoff/pending``. Release 1.2 is not
-yet cut.
+on one pin by 15 ps, both listed in ``signoff/pending``, and B1's routing
+left 2 antenna violations that jumpers did not mend. Release 1.2 is not yet
+cut.

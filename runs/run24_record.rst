@@ -102,12 +102,17 @@ changed 44 nets; the two revision tie nets left without a load were removed.
 
 Bits 0 and 1 of the revision byte moved to the other cell of their pair.
 
-Run 24 stopped in B1's detailed routing. Pin access over the whole block, at 8
-threads beside B0's sign-off, took about 30 minutes, and the detailed router's
-passes left 401, 142 and 135 violations, still falling, when the run was
-stopped; the router moves neighbouring wires to clear them. B1's GDS,
-extraction, sign-off, own checks, report of masks and views therefore did not
-run in run 24. A first way of routing, with every unchanged net held as fixed
+B1's routing was stopped before it saved. Pin access over the whole block,
+at 8 threads beside B0's sign-off, took about 30 minutes, and the detailed
+router's passes left 401, 142, 135 and then 0 violations (47 minutes); the
+router moves neighbouring wires to clear them. The antenna check then found 2
+nets over the ratio, which five rounds of jumpers did not mend, and the step's
+second detailed route (pin access again) was stopped there. A diode would be a
+new cell, so the likely mend is a spare buffer near each long net's gate; the
+two nets were not named before the stop. B1's GDS, extraction, sign-off, own
+checks, report of masks and views did not run.
+
+A first way of routing, with every unchanged net held as fixed
 special wires so that only Via1 to Metal3 would change, left 971 violations
 after its first pass on a trial of the same change on run 23's routed A0; on
 release 1.1's B0 a one-net change routed that way in two minutes and changed

@@ -226,7 +226,7 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - :doc:`run23_spares`
    * - 24
      - 28d7bd9, B1 routing d89696f, run 23's stages up to the closing round
-     - make signoff --record: A0 SIGNOFF PASS; B0 fails one slew pin and the area goal; B1 stopped in its detailed routing
+     - make signoff --record: A0 SIGNOFF PASS; B0 fails one slew pin and the area goal; B1 stopped in its routing step on 2 antenna violations
      - +0.014 / 0 (sign-off); B0 +0.028 (flow, extracted)
      - +0.057 (fast, sign-off); B0 +0.055
      - 0

@@ -31,7 +31,7 @@ without a base-layer change (doc/plan.rst, Spare cells and metal fixes;
 doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 24 built A0, B0
 and B1 at 28d7bd9 (B1 routing d89696f) with `make signoff
 SIGNOFF_FLAGS=--record NUM=8` from the closing round of run 23's build folder
-on: SIGNOFF PASS for A0; B0 fails one slew pin at 0.915 ns and the area goal by 55 um2 (both in `signoff/pending`, B0 otherwise passes 28 checks); run 24 stopped in B1's detailed routing, so B1 is not signed off. Release 1.2 needs that
+on: SIGNOFF PASS for A0; B0 fails one slew pin at 0.915 ns and the area goal by 55 um2 (both in `signoff/pending`, B0 otherwise passes 28 checks); run 24 stopped in B1's routing step, on 2 antenna violations, so B1 is not signed off. Release 1.2 needs that
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which has not
 run.
 
@@ -42,8 +42,9 @@ Open (the first item also in `signoff/pending`):
   spares and their ties take 10,009 um2, B0 adds 2,529); B1 inherits both,
   since it changes no cell. Listed in `signoff/pending`.
 * B1 is built by `make b1` and its own checks and sign-off configuration are
-  in place, but no sign-off of B1 has run yet: run 24 stopped in B1's
-  detailed routing, whose passes were still clearing violations
+  in place, but no sign-off of B1 has run yet. Run 24's B1 routing reached 0
+  router violations, then 2 antenna violations on its long nets that jumpers
+  did not mend, and was stopped in the second routing pass
   (runs/run24_record.rst).
 * Routing B1 holding every unchanged net fixed, to change only Via1 to
   Metal3, left 971 violations on the B1 change; B1 is routed the plain way,
@@ -59,14 +60,14 @@ Open (the first item also in `signoff/pending`):
 
 | target | limit | A0 release 1.1, cf6df2d, run 22 | A0 run 24 | B0 release 1.1, run 22 | B0 run 24 | B1 run 24 |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (release bars) | PASS | PASS (release bars) | FAIL: the two items below | not run: run 24 stopped in B1's detailed routing |
+| sign-off | SIGNOFF PASS | PASS (release bars) | PASS | PASS (release bars) | FAIL: the two items below | not run: run 24 stopped in B1's routing step |
 | standard-cell area | <= 920,000 um2 | 901,407 um2 | 917,526 um2, 8,622 of it spares | 903,916 um2 | **920,055 um2** (open) | B0's cells |
 | power on the workload, typical | <= 28.5 mW | 22.79 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares | 22.81 mW | 23.66 mW, 7.80 in the clock network | not run |
 | setup WNS, slow, 220 ps uncertainty | >= 0 | +0.005 ns | +0.014 ns | +0.031 ns | +0.028 ns | not run |
 | hold WNS, fast, 40 ps (A0) and 60 ps (B0, B1) uncertainty | >= 0 | +0.043 ns | +0.057 ns | +0.060 ns | +0.055 ns | not run |
 | max transition, core | 1.2 ns (A0), 0.9 ns (B0, B1) | met | met | met, worst 0.764 ns | **0.915 ns on one pin** (open) | B0's pin (not changed by B1) |
-| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.424 ns (own check) | 2.16 ns mean (sign-off); own check not run in run 24 | 2.426 ns (own check) | 2.16 ns mean (sign-off) | not run |
-| clock skew, slow | <= 0.7 ns | 0.385 ns (sign-off) | 0.413 ns (sign-off) | 0.392 ns (sign-off) | 0.417 ns (sign-off) | not run |
+| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.424 ns (own check) | 2.464 ns (own check, extracted) | 2.426 ns (own check) | 2.16 ns mean (sign-off) | not run |
+| clock skew, slow | <= 0.7 ns | 0.385 ns (sign-off) | 0.413 ns (sign-off); 0.454 ns (own check) | 0.392 ns (sign-off) | 0.417 ns (sign-off) | not run |
 | hold cells | < 8% of cell area | 0.94% | 0.98% | 1.07% | 1.14% | 1.14% |
 | static IR drop | <= 3% per rail | 0.09% | 0.11% | 0.09% | 0.11% | not run |
 | DRC, LVS, routing, antenna | clean | clean | clean | clean | clean | not run |
