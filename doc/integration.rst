@@ -1,13 +1,15 @@
 Integration notes
 =================
 
-The WPC engine (``wpc``) is delivered as a hardened block in three revisions.
-A0 is built to the base limits of the specification. B0 is the same netlist
-after an ECO on the routed A0 database, with 60 ps of hold margin and a core
-transition limit of 0.9 ns. B1 is a metal-only change of B0 that adds
-coefficient freeze (``STEP[16]``) and reads revision 0x02 (see :doc:`eco`).
-All three have the same outline, pins, supply pins, clock tree and macros, so
-the SoC can take any of them in the same place, and B1 keeps B0's base layers.
+The WPC engine (``wpc``) is delivered as a hardened block in revisions A0 and
+B0, and B1 is being prepared. A0 is built to the base limits of the
+specification. B0 is the same netlist after an ECO on the routed A0 database,
+with 60 ps of hold margin and a core transition limit of 0.9 ns. B1 is a
+metal-only change of B0 that adds coefficient freeze (``STEP[16]``) and reads
+revision 0x02 (see :doc:`eco`). All three have the same outline, pins, supply
+pins, clock tree and macros, so the SoC can take any of them in the same place,
+and B1 keeps B0's base layers. The delivered views are release 1.1's, whose A0
+and B0 carry no spare cells yet (Revisions below).
 Ports and registers are specified in :doc:`interface`, whose Revisions section
 gives the differences.
 
