@@ -5,8 +5,12 @@ Run 24 ran ``make signoff SIGNOFF_FLAGS=--record NUM=8`` at 28d7bd9 (B1's
 routing step at d89696f) in run 23's build folder, whose stages up to the
 closing round were unchanged: it ran A0 from the trim round, with the
 weak-driver buffers and the supply connection of 28d7bd9, then B0 from its
-start, then B1. It wrote the rows of ``runs/signoff.csv`` for ``wpc``,
-``wpc_b0`` and ``wpc_b1``.
+start, then B1. It wrote the rows of ``runs/signoff.csv`` for ``wpc`` and
+``wpc_b0``; B1's sign-off was not reached. One make call during run
+23 had stamped the place stage with a trial patch in the working tree; once
+the files were back, the stamp was computed again and matched the one the place
+database was built with, so only that database's date was set past its stamp,
+and the place stage was not run again.
 
 A0
 --
