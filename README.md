@@ -28,19 +28,21 @@ cells (0.9% of the standard-cell area) and an ID revision byte held on tie
 cells, so that a later stepping can be a metal-only fix, and B1 is that fix on
 B0: coefficient freeze (`STEP[16]`) and revision 0x02, made on spare cells
 without a base-layer change (doc/plan.rst, Spare cells and metal fixes;
-doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 24 built A0, B0
-and B1 at 28d7bd9 (B1 routing d89696f) with `make signoff
+doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 24 built A0 and
+B0 and started B1 at 28d7bd9 (B1 routing d89696f) with `make signoff
 SIGNOFF_FLAGS=--record NUM=8` from the closing round of run 23's build folder
-on: SIGNOFF PASS for A0; B0 fails one slew pin at 0.915 ns and the area goal by 55 um2 (both in `signoff/pending`, B0 otherwise passes 28 checks); run 24 stopped in B1's routing step, on 2 antenna violations, so B1 is not signed off. Release 1.2 needs that
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which has not
-run.
+on. A0 gives SIGNOFF PASS. B0 fails one slew pin at 0.915 ns and the area goal
+by 55 um2 (both in `signoff/pending`) and passes the other 28 checks. Run 24
+stopped in B1's routing step on 2 antenna violations, so B1 is not signed off.
+Release 1.2 needs these fixed and then `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout, which has not run.
 
 Open (the first item also in `signoff/pending`):
 
 * B0 (run 24): one pin at 0.915 ns against the 0.9 ns core transition
   limit, and 920,055 um2 of standard cells against the 920,000 goal (A0's
-  spares and their ties take 10,009 um2, B0 adds 2,529); B1 inherits both,
-  since it changes no cell. Listed in `signoff/pending`.
+  spares and their ties take 10,009 um2, B0 adds 2,529); B1 would inherit
+  both, since it changes no cell. Listed in `signoff/pending`.
 * B1 is built by `make b1` and its own checks and sign-off configuration are
   in place, but no sign-off of B1 has run yet. Run 24's B1 routing reached 0
   router violations, then 2 antenna violations on its long nets that jumpers
