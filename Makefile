@@ -521,7 +521,7 @@ $(B1)/eco.odb $(B1)/eco_nets.txt &: $(B1)/eco.hash
 $(B1)/route.hash: $(B1)/eco.odb $(B1)/eco_nets.txt flow/wpc/b1_route.py $(ECO_LIB) $(ROUTING) $(FLOW_LIB) FORCE
 	$(call stamp,ROUTING)
 $(B1)/final.odb: $(B1)/route.hash
-	$(call run_in,$(B1),FLOW_BUILD=$(B1) openroad -python -no_splash -threads $(NUM) -exit flow/wpc/b1_route.py,route)
+	$(call run_in,$(B1),FLOW_BUILD=$(B1) $(OPENROAD_PYTHON) flow/wpc/b1_route.py,route)
 
 $(B1)/parasitics/final_slow.spef $(B1)/parasitics/final_typ.spef $(B1)/parasitics/final_fast.spef &: $(B1)/final.odb flow/views_spef.tcl
 	$(call run_in,$(B1),FLOW_BUILD=$(B1) FLOW_DB=$(B1)/final.odb FLOW_SPEF=$(B1)/parasitics/final $(OPENROAD) flow/views_spef.tcl,final_spef)

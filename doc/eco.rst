@@ -84,6 +84,19 @@ The ECO round
 * buffer any SRAM output that loads over 51 fF at its pin
 * ``repair_design`` to 15% under the 0.9 ns transition limit and 20% under
   capacitance limits, without the weakest buffers and the delay cells
+* buffer at its driver, with a drive-8 buffer, every routed net that still
+  reads over that aim on its extraction: ``repair_design`` rebuilds a net
+  from its placement estimate, so a routed net that runs far longer than the
+  estimate keeps its slew (A0's ``erase[7]`` in run 24, 1,167 um of wire
+  between pins 500 um apart, read 0.915 ns through all three rounds)
+* step cells whose output has at least 0.5 ns of setup slack down one drive
+  strength, the largest saving first, until 2,000 um2 is won back; a step
+  stands if the output keeps 0.4 ns and its loads stay under the slew aim.
+  Buffers stay at drive 4 and up; flops, clock cells, delay, tie and spare
+  cells are left alone. A0 with its spares leaves B0 2,474 um2 under the
+  920,000 um2 goal, and run 24's B0 added 2,529. The timing is then
+  estimated afresh, since the incremental worst slack kept a stale endpoint
+  after the swaps
 * if setup fails, unroute the failing paths' nets and repair setup on their
   placement estimate
 * ``repair_timing -hold`` with a 15 ps margin and at most 2.5% of the
@@ -203,8 +216,20 @@ compares with.
 * ``access_rdata[16]`` is ORed with FREEZE at a read of the STEP word on the
   register page (two NOR2, an AND2 and an OR2).
 * Each lane's ``update_step`` register takes its ``D`` from a spare AND2 of
-  ``update_cor`` and inverted FREEZE. Inverted FREEZE leaves the register block
-  on a spare BUF8 and reaches each band's two lanes through one more.
+  ``update_cor`` and inverted FREEZE. In B0, ``update_cor``'s driver sits 440
+  to 730 um from the register, so the AND2 stands in the spare group nearest
+  the driver and the spare BUF8 nearest the register takes the AND2's output
+  over the long wire, as ``update_cor`` ran before. ``update_cor`` enters the
+  group through its XOR2, whose other input stays on the tie-low net, so that
+  the up to 200 um to the group end on 2.3 times an AND2 input's gate area.
+  Inverted FREEZE leaves the register block on a spare BUF8, reaches each
+  band's two lanes through one more, and each lane's AND2 through the BUF8 of
+  its group. Every net longer than a group's reach then ends on a buffer's
+  input. With long nets ending on AND2 inputs, run 24's change left two
+  antenna violations, and a trial of a lane buffer alone one
+  (``update_cor``, 440 um to the AND2 next to the register), which jumpers did
+  not mend. The update path has over 4.5 ns of setup slack in B0, so the
+  extra stages cost nothing that matters.
 * Bits 0 and 1 of the revision byte move to the other cell of their tie pair.
 
 ``flow/wpc/b1_route.py`` then destroys the wires of every net whose pins

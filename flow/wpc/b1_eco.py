@@ -310,19 +310,39 @@ read_merge.findITerm("X").connect(merged)
 read_merge.setDoNotTouch(True)
 
 # UPDATE LANES
-# Each lane's update is cut where it enters update_step, so that no update is written or forwarded.
-# Inverted FREEZE reaches the lanes from a spare buffer beside the register through one spare buffer
-# a band.
+# Each lane's update is cut where it enters update_step, so that no update is written or forwarded. In B0,
+# update_cor's driver sits 440 to 730 um from the register. The gate stands in the spare group nearest the
+# driver, and a spare buffer beside the register takes the gate's output over the long wire. Inverted
+# FREEZE reaches the lanes from a spare buffer beside the register, through one spare buffer a band and
+# one beside each lane's gate. Every net longer than a group's reach then ends on a buffer's input, whose
+# gate area is 3.8 times an AND2 input's: with long nets ending on AND2 inputs, run 24's change left two
+# antenna violations and a trial on its B0 one (update_cor, 440 um), which jumpers did not mend.
+# update_cor, up to 200 um to the nearest group, enters the group through its XOR2, whose other input
+# is on the tie-low net, so that it passes update_cor on with 2.3 times an AND2's gate area.
 gates = []
+lane_buffers = []
 for lane in range(4):
     flop = insts.get(f"g_lane[{lane}].u_lane/u_update.update_step$_DFF_PN0_")
     if flop is None:
         fail(f"no update_step register in lane {lane}")
     cor = flop.findITerm("D").getNet()
-    gate = take_spare("and2_1", location(flop), f"lane {lane} update gate")
-    connect(gate, "A", cor)
-    connect(flop, "D", output_net(gate, f"b1_lane{lane}_update"))
+    source = driver_of(cor)
+    if source is None:
+        fail(f"update_cor of lane {lane} has no driver")
+    entry = take_spare("xor2_1", location(source.getInst()), f"lane {lane} update_cor into the group")
+    tie = driver_of(entry.findITerm("B").getNet())
+    if tie is None or not tie.getInst().getMaster().getName().startswith("sg13g2_tielo"):
+        fail(f"the XOR2 {plain(entry.getName())} has B off the tie-low net")
+    connect(entry, "A", cor)
+    gate = take_spare("and2_1", location(entry), f"lane {lane} update gate")
+    connect(gate, "A", output_net(entry, f"b1_lane{lane}_cor"))
+    repeater = take_spare("buf_8", location(flop), f"lane {lane} update to its register")
+    connect(repeater, "A", output_net(gate, f"b1_lane{lane}_gated"))
+    connect(flop, "D", output_net(repeater, f"b1_lane{lane}_update"))
+    lane_buffer = take_spare("buf_8", location(gate), f"FREEZE at lane {lane}")
+    connect(gate, "B", output_net(lane_buffer, f"b1_freeze_lane{lane}"))
     gates.append(gate)
+    lane_buffers.append(lane_buffer)
 
 root = take_spare("buf_8", here, "FREEZE to the lanes")
 connect(root, "A", freeze_low)
@@ -330,17 +350,17 @@ root_net = output_net(root, "b1_freeze_lanes")
 core = block.getCoreArea()
 middle = (core.yMin() + core.yMax()) / 2.0
 for band in (0, 1):
-    members = [gate for gate in gates if (location(gate)[1] > middle) == bool(band)]
+    members = [lane for lane, buffer in enumerate(lane_buffers) if (location(buffer)[1] > middle) == bool(band)]
     if not members:
         continue
-    centre = (sum(location(gate)[0] for gate in members) / len(members),
-              sum(location(gate)[1] for gate in members) / len(members))
-    lanes = " and ".join(str(gates.index(gate)) for gate in members)
+    centre = (sum(location(lane_buffers[lane])[0] for lane in members) / len(members),
+              sum(location(lane_buffers[lane])[1] for lane in members) / len(members))
+    lanes = " and ".join(str(lane) for lane in members)
     repeater = take_spare("buf_8", centre, f"FREEZE to lanes {lanes}")
     connect(repeater, "A", root_net)
     band_net = output_net(repeater, f"b1_freeze_band{band}")
-    for gate in members:
-        connect(gate, "B", band_net)
+    for lane in members:
+        connect(lane_buffers[lane], "A", band_net)
 
 # REVISION BYTE
 # Each bit moves between the tie-high and tie-low cell of its own pair.

@@ -24,6 +24,8 @@ def tcl(command):
 
 
 tcl(f"source {flow}/lib.tcl")
+# openroad -python takes no thread count from its command line: the router ran on one thread in run 24.
+tcl("set_thread_count $threads")
 tcl("source $flow_dir/views_lib.tcl")
 tcl("source $flow_dir/eco_lib.tcl")
 design.readDb(f"{build}/eco.odb")
@@ -49,6 +51,7 @@ print(f"b1: {len(changed)} nets changed")
 # The block is routed globally and the changed nets in detail, as B0's rounds do; the router may move
 # neighbouring wires to make room. Antennas are mended by jumpers only, since a diode would be a new cell.
 tcl("route_changed b1")
+tcl("check_antennas -report_file $build/reports/b1_routed_antenna.rpt")
 tcl("if {[check_antennas] > 0} {"
     " repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin $antenna_margin;"
     " detailed_route -output_drc $build/reports/b1_antenna.drc.rpt -droute_end_iter 64 -verbose 1 }")

@@ -12,6 +12,121 @@ set eco_antenna_rounds 3
 # stayed 0.01 to 0.03 ns over it after routing, and 4 SRAM outputs over 64 fF (trial on run 9).
 set eco_slew_margin 15
 set eco_cap_margin 20
+# B0's core transition limit (constraints/b0/wpc_func.sdc).
+set eco_slew_limit 0.9
+# Area won back from cells with setup slack to spare, so that A0's spares leave B0 under the area goal:
+# run 24's B0 added 2,529 um2 to A0's 917,526 and came out 55 um2 over 920,000.
+set eco_recover_area 2000.0
+set eco_recover_slack 0.5
+
+# LONG ROUTED NETS
+# repair_design buffers a net by its placement estimate, so a routed net much longer than that estimate
+# keeps its extracted slew: in run 24, A0's net erase[7] ran 1,167 um between pins 500 um apart and read
+# 0.915 ns at a buffer input through all three B0 rounds. Each routed net that still reads over the slew
+# aim after repair_design gets a drive-8 buffer at its driver's pin, which then drives the wire, unless
+# the driver is a buffer of drive 8 or more already.
+proc buffer_long_nets {slew_aim} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $slew_aim} continue
+    set driver [lindex [get_pins -quiet -of_objects $sta_net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(8|16)$} $master] || [$inst isDoNotTouch]} {
+      puts [format "eco: %s reads %.3f ns, driven by %s, left to repair" [$net getName] $worst $master]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $sta_net] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name long_net_$count
+    puts [format "eco: %s reads %.3f ns, buffered at its driver %s (%s)" [$net getName] $worst [$inst getName] $master]
+    incr count
+  }
+  puts "eco: $count long nets buffered"
+}
+
+# AREA RECOVERY
+# Cells whose output has setup slack to spare step down one drive strength at a time, the largest saving
+# first, until the wanted area is won. A step stands if the output keeps 0.1 ns less than the wanted
+# slack and every load stays under the slew aim; setup and hold repair run after it. Buffers stay at
+# drive 4 and up, as the weak-buffer rule of flow/lib.tcl wants; flops, clock cells, delay, tie, fill
+# and antenna cells, spares and dont_touch cells are left alone.
+proc recover_area {wanted min_slack slew_aim} {
+  global dont_use
+  set masters [dict create]
+  foreach master [[[ord::get_db] findLib sg13g2_stdcell] getMasters] {
+    dict set masters [$master getName] [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set steps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_([a-z0-9]+))_([0-9]+)$} $master -> base function size]} continue
+    if {[regexp {^(dly|tie|fill|decap|antenna|sdf|df|dl|lgcp|slgcp)} $function]} continue
+    set smallest [expr {$function eq "buf" ? 4 : 1}]
+    set target ""
+    foreach candidate {8 4 2 1} {
+      if {$candidate < $size && $candidate >= $smallest && [dict exists $masters ${base}_$candidate]} {
+        set target ${base}_$candidate
+        break
+      }
+    }
+    if {$target eq ""} continue
+    set used 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $target]} {
+        set used 1
+      }
+    }
+    if {$used} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    lappend steps [list [expr {[dict get $masters $master] - [dict get $masters $target]}] [$inst getName] $master $target]
+  }
+  set won 0.0
+  set count 0
+  foreach step [lsort -real -decreasing -index 0 $steps] {
+    if {$won >= $wanted} break
+    lassign $step saving name master target
+    set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+    if {[llength $outputs] != 1} continue
+    set slack [get_property $outputs slack_max]
+    if {$slack eq "" || $slack < $min_slack} continue
+    replace_cell $name $target
+    set kept [expr {[get_property $outputs slack_max] >= $min_slack - 0.1}]
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $outputs] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew > $slew_aim} {
+        set kept 0
+      }
+    }
+    if {!$kept} {
+      replace_cell $name $master
+      continue
+    }
+    set won [expr {$won + $saving}]
+    incr count
+  }
+  puts [format "eco: %d cells stepped down, %.0f um2 won back" $count $won]
+}
 
 # START
 read_libraries
@@ -41,6 +156,13 @@ buffer_macro_outputs sg13g2_buf_2 51.0 slow
 # hung a coefficient broadcast on sg13g2_buf_2 and lost 0.73 ns of setup on it.
 hold_back_weak_buffers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set slew_aim [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+buffer_long_nets $slew_aim
+recover_area $eco_recover_area $eco_recover_slack $slew_aim
+# Timing is estimated afresh after the swaps: the incremental worst slack kept a stale endpoint at
+# -2.83 ns that no path report showed, and read +0.014 ns again once estimated anew (trial on run 24's A0).
+estimate_parasitics -placement
+read_parasitics $build/parasitics/start $corners
 
 # Setup that the transition repair costs is won back on the failing paths only, estimated afresh: on a
 # fully routed database the resizer builds from global routes and stops (RSZ-0074).
