@@ -209,12 +209,20 @@ compares with.
   those nets or on ties can match, so a match is exact.
 * It takes the nearest free spare of each type: a free spare has every input
   on a tie net.
-* The FREEZE register is the spare flop nearest to STEP's flops, already on the
-  ungated ``clk`` and in a scan chain. Its ``RESET_B`` moves to the STEP flops'
-  reset net, and its ``D`` to a spare MUX2 that loads ``access_wdata[16]`` when
-  a NAND2 and a NOR2 decode the accepted STEP write.
+* The FREEZE register is the spare flop nearest to the drivers of the three
+  decodes that load it (register page write, idle, STEP word), which sit
+  together in ``u_regs``; it is already on the ungated ``clk`` and in a scan
+  chain. Its ``RESET_B`` moves to the STEP flops' reset net, and its ``D`` to
+  a spare MUX2 that loads ``access_wdata[16]`` when a NAND2 and a NOR2 decode
+  the accepted STEP write. Next to STEP's own flops, 350 um from the decode
+  drivers, the register page write and idle decodes (drive-1 gates) grew by
+  500 um, read 1.24 ns of slew and cost a register write path 0.448 ns of
+  setup (the first B1 of this release).
 * ``access_rdata[16]`` is ORed with FREEZE at a read of the STEP word on the
-  register page (two NOR2, an AND2 and an OR2).
+  register page (two NOR2, an AND2 and an OR2), beside the bit's read gate.
+* A net of B0 that a spare more than 150 um from its driver reads is tapped
+  by a spare BUF8 beside the driver, so that the net grows by a stub and its
+  other loads keep their timing.
 * Each lane's ``update_step`` register takes its ``D`` from a spare AND2 of
   ``update_cor`` and inverted FREEZE. In B0, ``update_cor``'s driver sits 440
   to 730 um from the register, so the AND2 stands in the spare group nearest
@@ -222,14 +230,17 @@ compares with.
   over the long wire, as ``update_cor`` ran before. ``update_cor`` enters the
   group through its XOR2, whose other input stays on the tie-low net, so that
   the up to 200 um to the group end on 2.3 times an AND2 input's gate area.
-  Inverted FREEZE leaves the register block on a spare BUF8, reaches each
-  band's two lanes through one more, and each lane's AND2 through the BUF8 of
-  its group. Every net longer than a group's reach then ends on a buffer's
-  input. With long nets ending on AND2 inputs, run 24's change left two
-  antenna violations, and a trial of a lane buffer alone one
+  Inverted FREEZE leaves the register block on the spare BUF8 beside the
+  register, which drives the lane buffers of its own band; the other band's
+  lanes get one more BUF8 at their centre. Each lane's AND2 reads it through
+  the BUF8 of its own group. Every net longer than a group's reach then ends
+  on a buffer's input. With long nets ending on AND2 inputs, run 24's change
+  left two antenna violations, and a trial of a lane buffer alone one
   (``update_cor``, 440 um to the AND2 next to the register), which jumpers did
   not mend. The update path has over 4.5 ns of setup slack in B0, so the
   extra stages cost nothing that matters.
+* The lanes take their spares first, then the register block, so that each
+  lane's short nets stay within its own group.
 * Bits 0 and 1 of the revision byte move to the other cell of their tie pair.
 
 ``flow/wpc/b1_route.py`` then destroys the wires of every net whose pins

@@ -245,69 +245,36 @@ def output_net(inst, name):
 
 
 # A decode of the wanted polarity: the found net, or a spare inverter on it
+# A net of the base that a spare far from its driver reads is tapped by a spare buffer beside the driver,
+# so that the net itself grows by a stub and its other loads keep their timing. Joined directly, the
+# register page write and idle decodes (drive-1 gates) grew by 500 um to the FREEZE decode and read 1.24 ns
+# of slew at slow, and a register write path missed setup by 0.448 ns (trial on run 25's first B0).
+TAP_REACH_UM = 150.0
+taps = {}
+
+
+def tap(net, near, label):
+    source = driver_of(net)
+    if source is None:
+        return net
+    sx, sy = location(source.getInst())
+    if microns(abs(sx - near[0]) + abs(sy - near[1])) <= TAP_REACH_UM:
+        return net
+    name = plain(net.getName())
+    if name not in taps:
+        buffer = take_spare("buf_8", (sx, sy), f"{label} tapped beside its driver")
+        connect(buffer, "A", net)
+        taps[name] = output_net(buffer, "b1_tap_" + re.sub(r"\W+", "_", name).strip("_"))
+    return taps[name]
+
+
 def literal(key, inverted, near):
     if inverted in found[key]:
-        return nets[found[key][inverted]]
+        return tap(nets[found[key][inverted]], near, key + (" inverted" if inverted else ""))
     inverter = take_spare("inv_1", near, f"{key}{' inverted' if inverted else ''}")
-    connect(inverter, "A", nets[found[key][not inverted]])
+    connect(inverter, "A", tap(nets[found[key][not inverted]], near, key + ("" if inverted else " inverted")))
     return output_net(inverter, "b1_" + re.sub(r"\W+", "_", key) + ("_low" if inverted else "_high"))
 
-
-# FREEZE REGISTER
-# The register sits beside STEP's own flops and takes their reset net. Its D holds, or loads
-# access_wdata[16] on the accepted STEP write: a register page write, idle, at the STEP word.
-step_flop = insts.get("u_regs/step_s[0]$_DFFE_PN0P_")
-if step_flop is None:
-    fail("no STEP register flop u_regs/step_s[0]")
-freeze_flop = take_spare("sdfrbpq_1", location(step_flop), "FREEZE register")
-here = location(freeze_flop)
-freeze_net = output_net(freeze_flop, "freeze")
-connect(freeze_flop, "RESET_B", step_flop.findITerm("RESET_B").getNet())
-
-write_idle = take_spare("nand2_1", here, "STEP write, not idle")
-connect(write_idle, "A", literal("register write", False, here))
-connect(write_idle, "B", literal("idle", False, here))
-step_write = take_spare("nor2_1", here, "STEP write accepted")
-connect(step_write, "A", output_net(write_idle, "b1_write_idle_low"))
-connect(step_write, "B", literal("step word", True, here))
-
-hold_mux = take_spare("mux2_1", here, "FREEZE load")
-connect(hold_mux, "S", output_net(step_write, "b1_step_write"))
-connect(hold_mux, "A0", freeze_net)
-connect(hold_mux, "A1", nets["access_wdata[16]"])
-connect(freeze_flop, "D", output_net(hold_mux, "b1_freeze_next"))
-
-freeze_inverter = take_spare("inv_1", here, "FREEZE inverted")
-connect(freeze_inverter, "A", freeze_net)
-freeze_low = output_net(freeze_inverter, "b1_freeze_low")
-
-# READ DATA
-# STEP reads FREEZE in bit 16, which reads 0 at STEP in the base: access_rdata[16] is ORed with
-# FREEZE at a read of the STEP word on the register page.
-rdata = nets.get("access_rdata[16]")
-if rdata is None:
-    fail("no net access_rdata[16]")
-near_read = location(driver_of(rdata).getInst())
-freeze_word = take_spare("nor2_1", near_read, "FREEZE at the STEP word")
-connect(freeze_word, "A", freeze_low)
-connect(freeze_word, "B", literal("step word", True, near_read))
-page_read = take_spare("nor2_1", near_read, "register page read")
-connect(page_read, "A", literal("register page", True, near_read))
-connect(page_read, "B", nets["access_write"])
-read_term = take_spare("and2_1", near_read, "FREEZE read")
-connect(read_term, "A", output_net(freeze_word, "b1_freeze_word"))
-connect(read_term, "B", output_net(page_read, "b1_page_read"))
-
-read_merge = take_spare("or2_1", near_read, "read data bit 16")
-loads = [term for term in rdata.getITerms() if term.isInputSignal()]
-merged = new_net("b1_access_rdata16")
-connect(read_merge, "A", rdata)
-connect(read_merge, "B", output_net(read_term, "b1_freeze_read"))
-for load in loads:
-    connect(load.getInst(), load.getMTerm().getName(), merged)
-read_merge.setDoNotTouch(False)
-read_merge.findITerm("X").connect(merged)
-read_merge.setDoNotTouch(True)
 
 # UPDATE LANES
 # Each lane's update is cut where it enters update_step, so that no update is written or forwarded. In B0,
@@ -318,7 +285,8 @@ read_merge.setDoNotTouch(True)
 # gate area is 3.8 times an AND2 input's: with long nets ending on AND2 inputs, run 24's change left two
 # antenna violations and a trial on its B0 one (update_cor, 440 um), which jumpers did not mend.
 # update_cor, up to 200 um to the nearest group, enters the group through its XOR2, whose other input
-# is on the tie-low net, so that it passes update_cor on with 2.3 times an AND2's gate area.
+# is on the tie-low net, so that it passes update_cor on with 2.3 times an AND2's gate area. The lanes take
+# their spares before the register block does, so that each lane's short nets stay within its group.
 gates = []
 lane_buffers = []
 for lane in range(4):
@@ -344,21 +312,91 @@ for lane in range(4):
     gates.append(gate)
     lane_buffers.append(lane_buffer)
 
+# FREEZE REGISTER
+# The register takes STEP's reset net. Its D holds, or loads access_wdata[16] on the accepted STEP write: a
+# register page write, idle, at the STEP word. It stands in the spare group nearest the drivers of those
+# three decodes, which sit together in u_regs, so that the decodes join it over short stubs; beside STEP's
+# own flops, 350 um away, the decodes grew by 500 um (trial on run 25's first B0).
+step_flop = insts.get("u_regs/step_s[0]$_DFFE_PN0P_")
+if step_flop is None:
+    fail("no STEP register flop u_regs/step_s[0]")
+decode_drivers = [location(driver_of(nets[next(iter(found[key].values()))]).getInst())
+                  for key in ("register write", "idle", "step word")]
+decode_centre = (sum(x for x, y in decode_drivers) / len(decode_drivers),
+                 sum(y for x, y in decode_drivers) / len(decode_drivers))
+freeze_flop = take_spare("sdfrbpq_1", decode_centre, "FREEZE register")
+here = location(freeze_flop)
+# The buffer that takes FREEZE to the lanes is the register's neighbour, taken before the taps below.
 root = take_spare("buf_8", here, "FREEZE to the lanes")
+freeze_net = output_net(freeze_flop, "freeze")
+connect(freeze_flop, "RESET_B", tap(step_flop.findITerm("RESET_B").getNet(), here, "STEP's reset"))
+
+write_idle = take_spare("nand2_1", here, "STEP write, not idle")
+connect(write_idle, "A", literal("register write", False, here))
+connect(write_idle, "B", literal("idle", False, here))
+step_write = take_spare("nor2_1", here, "STEP write accepted")
+connect(step_write, "A", output_net(write_idle, "b1_write_idle_low"))
+connect(step_write, "B", literal("step word", True, here))
+
+hold_mux = take_spare("mux2_1", here, "FREEZE load")
+connect(hold_mux, "S", output_net(step_write, "b1_step_write"))
+connect(hold_mux, "A0", freeze_net)
+connect(hold_mux, "A1", tap(nets["access_wdata[16]"], here, "access_wdata[16]"))
+connect(freeze_flop, "D", output_net(hold_mux, "b1_freeze_next"))
+
+freeze_inverter = take_spare("inv_1", here, "FREEZE inverted")
+connect(freeze_inverter, "A", freeze_net)
+freeze_low = output_net(freeze_inverter, "b1_freeze_low")
+
+# READ DATA
+# STEP reads FREEZE in bit 16, which reads 0 at STEP in the base: access_rdata[16] is ORed with
+# FREEZE at a read of the STEP word on the register page.
+rdata = nets.get("access_rdata[16]")
+if rdata is None:
+    fail("no net access_rdata[16]")
+near_read = location(driver_of(rdata).getInst())
+freeze_word = take_spare("nor2_1", near_read, "FREEZE at the STEP word")
+connect(freeze_word, "A", freeze_low)
+connect(freeze_word, "B", literal("step word", True, near_read))
+page_read = take_spare("nor2_1", near_read, "register page read")
+connect(page_read, "A", literal("register page", True, near_read))
+connect(page_read, "B", tap(nets["access_write"], near_read, "access_write"))
+read_term = take_spare("and2_1", near_read, "FREEZE read")
+connect(read_term, "A", output_net(freeze_word, "b1_freeze_word"))
+connect(read_term, "B", output_net(page_read, "b1_page_read"))
+
+read_merge = take_spare("or2_1", near_read, "read data bit 16")
+loads = [term for term in rdata.getITerms() if term.isInputSignal()]
+merged = new_net("b1_access_rdata16")
+connect(read_merge, "A", rdata)
+connect(read_merge, "B", output_net(read_term, "b1_freeze_read"))
+for load in loads:
+    connect(load.getInst(), load.getMTerm().getName(), merged)
+read_merge.setDoNotTouch(False)
+read_merge.findITerm("X").connect(merged)
+read_merge.setDoNotTouch(True)
+
+# FREEZE TO THE LANES
+# The root buffer stands in the register block's band and drives that band's lane buffers; the other band's
+# lanes get one repeater at their centre. A repeater for the root's own band found the register block's
+# buffers taken by the taps and stood 576 um away, in the other band (trial on run 25's first B0).
 connect(root, "A", freeze_low)
 root_net = output_net(root, "b1_freeze_lanes")
 core = block.getCoreArea()
 middle = (core.yMin() + core.yMax()) / 2.0
+root_band = int(here[1] > middle)
 for band in (0, 1):
     members = [lane for lane, buffer in enumerate(lane_buffers) if (location(buffer)[1] > middle) == bool(band)]
     if not members:
         continue
-    centre = (sum(location(lane_buffers[lane])[0] for lane in members) / len(members),
-              sum(location(lane_buffers[lane])[1] for lane in members) / len(members))
-    lanes = " and ".join(str(lane) for lane in members)
-    repeater = take_spare("buf_8", centre, f"FREEZE to lanes {lanes}")
-    connect(repeater, "A", root_net)
-    band_net = output_net(repeater, f"b1_freeze_band{band}")
+    band_net = root_net
+    if band != root_band:
+        centre = (sum(location(lane_buffers[lane])[0] for lane in members) / len(members),
+                  sum(location(lane_buffers[lane])[1] for lane in members) / len(members))
+        lanes = " and ".join(str(lane) for lane in members)
+        repeater = take_spare("buf_8", centre, f"FREEZE to lanes {lanes}")
+        connect(repeater, "A", root_net)
+        band_net = output_net(repeater, f"b1_freeze_band{band}")
     for lane in members:
         connect(lane_buffers[lane], "A", band_net)
 

@@ -48,9 +48,13 @@ proc buffer_long_nets {slew_aim} {
       puts [format "eco: %s reads %.3f ns, driven by %s, left to repair" [$net getName] $worst $master]
       continue
     }
+    # The buffer takes the loads onto a net of its own, so that the driver keeps its net and that net's
+    # name: with the buffer on the driver's side, the crossing access_wdata[20] lost its [[crossing]] entry.
+    set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $sta_net] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name long_net_$count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $sta_net] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name long_net_$count \
+      -net_name long_net_${count}_loads
     puts [format "eco: %s reads %.3f ns, buffered at its driver %s (%s)" [$net getName] $worst [$inst getName] $master]
     incr count
   }
