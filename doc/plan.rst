@@ -637,7 +637,11 @@ and metal fixes above), carries them unchanged into B0, and adds B1, a
 metal-only change of B0 (:doc:`eco`, B1 metal fix). Run 23 built A0 with them
 and missed setup by 95 ps on a drive-1 gate into a long wire, which the trim
 round now buffers; run 24 signed off that A0 at 917,526 um2, 23.64 mW and
-+0.014 ns. Its B0 misses the area goal by 55 um2 and the core transition limit
-on one pin by 15 ps, both listed in ``signoff/pending``, and B1's routing
-left 2 antenna violations that jumpers did not mend. Release 1.2 is not yet
-cut.
++0.014 ns. Its B0 missed the area goal by 55 um2 and the core transition
+limit on one pin by 15 ps. B0's ECO now buffers, at the driver, a routed net
+that its repair leaves over the slew aim, and wins back 2,000 um2 on cells
+with 0.5 ns of setup slack; run 25 rebuilt B0 so on run 24's A0 (918,587 um2,
++0.037 ns) and built B1 on it from 32 spares, with every long net of the
+change ending on a spare buffer and every far net of B0 that it reads tapped
+by one. Release 1.2 is not yet cut: it needs ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout.

@@ -233,3 +233,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout)
      - 917,526; B0 920,055
      - :doc:`run24_record`
+   * - 25
+     - b640960 (first B0, B1 trials), 8dc37e3 (second B0 and B1), on run 24's A0
+     - B0 rebuilt twice, B1 built twice; first B0 signed off (3 checks failed), first B1 (electrical and slack failed); the sign-offs of the second B0 and B1 cut off when the machine went down
+     - B0 +0.026, then +0.037 (flow, extracted); B1 +0.036
+     - B0 +0.054 (fast, flow); B1 +0.054
+     - 0
+     - 0 (router)
+     - B0 918,589, then 918,587; B1 the same cells
+     - :doc:`run25_record`

@@ -26,39 +26,41 @@ from their commits.
 **Release 1.2 is in progress and not released.** A0 now carries 616 spare
 cells (0.9% of the standard-cell area) and an ID revision byte held on tie
 cells, so that a later stepping can be a metal-only fix, and B1 is that fix on
-B0: coefficient freeze (`STEP[16]`) and revision 0x02, made on spare cells
+B0: coefficient freeze (`STEP[16]`) and revision 0x02, made on 32 spare cells
 without a base-layer change (doc/plan.rst, Spare cells and metal fixes;
-doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 24 built A0 and
-B0 and started B1 at 28d7bd9 (B1 routing d89696f) with `make signoff
-SIGNOFF_FLAGS=--record NUM=8` from the closing round of run 23's build folder
-on. A0 gives SIGNOFF PASS. B0 fails one slew pin at 0.915 ns and the area goal
-by 55 um2 (both in `signoff/pending`) and passes the other 28 checks. Run 24
-stopped in B1's routing step on 2 antenna violations, so B1 is not signed off.
-Release 1.2 needs these fixed and then `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout, which has not run.
+doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 24 (28d7bd9)
+signed off A0. Run 25 (8dc37e3) rebuilt B0 on run 24's A0, now under the area
+goal (918,587 um2) and the 0.9 ns transition limit on its own extraction, and
+built B1 on it; the machine went down before the sign-off of either ended,
+with its build folder (runs/run25_record.rst). Run 26 runs `make signoff
+SIGNOFF_FLAGS=--record NUM=8` from an empty build folder, which builds and
+signs off all three revisions. Release 1.2 needs `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout, which has not run: it builds all three revisions
+again and compares each with its recorded row.
 
-Open (the first item also in `signoff/pending`):
+Open:
 
-* B0 (run 24): one pin at 0.915 ns against the 0.9 ns core transition
-  limit, and 920,055 um2 of standard cells against the 920,000 goal (A0's
-  spares and their ties take 10,009 um2, B0 adds 2,529); B1 would inherit
-  both, since it changes no cell. Listed in `signoff/pending`.
-* B1 is built by `make b1` and its own checks and sign-off configuration are
-  in place, but no sign-off of B1 has run yet. Run 24's B1 routing reached 0
-  router violations, then 2 antenna violations on its long nets that jumpers
-  did not mend, and was stopped in the second routing pass
-  (runs/run24_record.rst).
-* Routing B1 holding every unchanged net fixed, to change only Via1 to
-  Metal3, left 971 violations on the B1 change; B1 is routed the plain way,
-  which may move neighbouring wires on any layer up to Metal5.
+* `make signoff` with B1 has not run end to end, so its time against the
+  5-hour bar is unknown. Release 1.1's call took 4:13 for A0 and B0; run 25's
+  B1 change and routing took 17 minutes at 6 threads and B1's sign-off about
+  as long as B0's, after B0's build.
+* B1 changes nine masks, Metal1 to Metal5 and Via1 to Via4, and keeps
+  TopVia1, TopMetal1, TopVia2 and TopMetal2 (`scripts/b1_report.py`). B1 is
+  routed the plain way, which may move neighbouring wires on any layer up to
+  Metal5; holding every unchanged net fixed, to keep more masks, left 971
+  violations on the change (run 24).
+* Sign-off's frozen figures for B1 count 7 cells removed, while its
+  `base_layers` item finds 0 changes and `scripts/b1_report.py` finds every
+  instance with its master and place: they are the tie cells whose only net
+  the change removed, which stay placed and drawn with their outputs open.
 * The RTL check's compare points that rest on random cycles (422 of 20,176
-  in runs 16 to 22, 428 in run 24) stay open (run 15): they are the
+  in runs 16 to 22, 428 in runs 24 and 25) stay open (run 15): they are the
   Booth-encoded products and the sums behind them, and dropping Booth would
   cost 58,000 um2. Equivalence of the final netlists with the synthesized
-  one is a full proof in A0 and B0.
+  one is a full proof in A0, B0 and B1.
 * Under `--release`, sign-off's DRC check runs the kit's main deck without
   its extra rules for a block of this size; runs 19 and 21 ran them on
-  release 1.1's databases and were clean.
+  release 1.1's databases, and runs 24 and 25 on A0, B0 and B1, all clean.
 
 | target | limit | A0 release 1.1, cf6df2d, run 22 | A0 run 24 | B0 release 1.1, run 22 | B0 run 24 | B1 run 24 |
 |---|---|---|---|---|---|---|
