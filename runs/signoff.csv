@@ -14,9 +14,9 @@ wpc,synth_cells,50326
 wpc,timed_endpoints,23981
 wpc,wire_length_um,3.93924e+06
 wpc_b0,bench_msamples_per_s,547.945
-wpc_b0,cell_area_um2,918589
-wpc_b0,cells_added_share,0.0023433
-wpc_b0,cells_moved_share,0.000539465
+wpc_b0,cell_area_um2,918587
+wpc_b0,cells_added_share,0.0023604
+wpc_b0,cells_moved_share,0.00053952
 wpc_b0,core_area_um2,3.55052e+06
 wpc_b0,die_area_um2,3.63433e+06
 wpc_b0,excepted_endpoints,1678
@@ -24,24 +24,24 @@ wpc_b0,exceptions,12
 wpc_b0,hold_slack_ns,0.054377
 wpc_b0,max_delays_ns,57.3
 wpc_b0,period_ns,7.3
-wpc_b0,power_mw,23.635
-wpc_b0,setup_slack_ns,0.026465
+wpc_b0,power_mw,23.6337
+wpc_b0,setup_slack_ns,0.037343
 wpc_b0,synth_cells,50326
 wpc_b0,timed_endpoints,23981
-wpc_b0,wire_length_um,3.94399e+06
+wpc_b0,wire_length_um,3.94327e+06
 wpc_b1,bench_msamples_per_s,547.945
-wpc_b1,cell_area_um2,918589
+wpc_b1,cell_area_um2,918587
 wpc_b1,cells_added_share,0
 wpc_b1,cells_moved_share,0
 wpc_b1,core_area_um2,3.55052e+06
 wpc_b1,die_area_um2,3.63433e+06
 wpc_b1,excepted_endpoints,1684
 wpc_b1,exceptions,12
-wpc_b1,hold_slack_ns,0.054377
+wpc_b1,hold_slack_ns,0.054376
 wpc_b1,max_delays_ns,57.3
 wpc_b1,period_ns,7.3
-wpc_b1,power_mw,23.6428
-wpc_b1,setup_slack_ns,-0.447823
+wpc_b1,power_mw,23.6427
+wpc_b1,setup_slack_ns,0.035758
 wpc_b1,synth_cells,49895
 wpc_b1,timed_endpoints,23985
-wpc_b1,wire_length_um,3.95471e+06
+wpc_b1,wire_length_um,3.9535e+06
