@@ -174,8 +174,10 @@ the ECO at every corner and mode; "Run 13: make signoff from a clean checkout
 (release 1.0)" holds them for the released B0 (35 cells added, 20 moved, 27
 resized), which passed sign-off. An earlier trial on the routed A0 database
 of run 4 stopped in detailed routing on that database's open clock port nets.
-"Run 25: B0 under the area goal and the slew limit, and B1 signed off" holds
-release 1.2's B0 with the long-net buffers and the area recovery, and B1.
+"Run 25: B0 under the area goal and the slew limit, and B1 built" holds
+the B0 of release 1.2 with the long-net buffers and the area recovery, and
+B1; "Run 26: A0, B0 and B1 from an empty build folder, recorded" holds the
+sign-off of the three revisions (SIGNOFF PASS for each).
 
 B1 metal fix
 ------------

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The WPC engine (``wpc``) is delivered as a hardened block in revisions A0 and
-B0, and B1 is built but not yet released. A0 is built to the base limits of the
+B0, and B1 is built and signed off (run 26) but not yet released. A0 is built to the base limits of the
 specification. B0 is the same netlist after an ECO on the routed A0 database,
 with 60 ps of hold margin and a core transition limit of 0.9 ns. B1 is a
 metal-only change of B0 that adds coefficient freeze (``STEP[16]``) and reads

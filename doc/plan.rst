@@ -643,5 +643,8 @@ that its repair leaves over the slew aim, and wins back 2,000 um2 on cells
 with 0.5 ns of setup slack; run 25 rebuilt B0 so on run 24's A0 (918,587 um2,
 +0.037 ns) and built B1 on it from 32 spares, with every long net of the
 change ending on a spare buffer and every far net of B0 that it reads tapped
-by one. Release 1.2 is not yet cut: it needs ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout.
+by one. Run 26 built the three revisions from an empty build folder with
+``make signoff SIGNOFF_FLAGS=--record`` and signed off each (B0 and B1
++0.037 and +0.036 ns of setup, +0.054 ns of hold at 60 ps). Release 1.2 is
+not yet cut: it needs ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout.

@@ -242,3 +242,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router)
      - B0 918,589, then 918,587; B1 the same cells
      - :doc:`run25_record`
+   * - 26
+     - 4b7080a (design inputs of 8dc37e3), empty build folder, new machine
+     - make signoff --record NUM=8: A0, B0 and B1 built and signed off, SIGNOFF PASS for all three, every own check passed, about 2:08
+     - A0 +0.014, B0 +0.037, B1 +0.036 (sign-off)
+     - A0 +0.057, B0 +0.054, B1 +0.054 (sign-off, fast)
+     - 0
+     - 0 (router), clean (KLayout, extra rules included)
+     - 917,526; B0 and B1 918,587
+     - :doc:`run26_record`

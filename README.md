@@ -28,61 +28,56 @@ cells (0.9% of the standard-cell area) and an ID revision byte held on tie
 cells, so that a later stepping can be a metal-only fix, and B1 is that fix on
 B0: coefficient freeze (`STEP[16]`) and revision 0x02, made on 32 spare cells
 without a base-layer change (doc/plan.rst, Spare cells and metal fixes;
-doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 24 (28d7bd9)
-signed off A0. Run 25 (8dc37e3) rebuilt B0 on run 24's A0, now under the area
-goal (918,587 um2) and the 0.9 ns transition limit on its own extraction, and
-built B1 on it; the machine went down before the sign-off of either ended,
-with its build folder (runs/run25_record.rst). Run 26 runs `make signoff
-SIGNOFF_FLAGS=--record NUM=8` from an empty build folder, which builds and
-signs off all three revisions. Release 1.2 needs `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout, which has not run: it builds all three revisions
-again and compares each with its recorded row.
+doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 26 ran `make
+signoff SIGNOFF_FLAGS=--record NUM=8` at 4b7080a from an empty build folder:
+SIGNOFF PASS for `wpc` (A0), `wpc_b0` and `wpc_b1`, every own check and the
+views of the three revisions passed, in about 2:08 on this machine
+(runs/run26_record.rst). Nothing is listed in `signoff/pending`. Release 1.2
+needs `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which
+compares each revision with its row of `runs/signoff.csv` from run 26.
 
 Open:
 
-* `make signoff` with B1 has not run end to end, so its time against the
-  5-hour bar is unknown. Release 1.1's call took 4:13 for A0 and B0; run 25's
-  B1 change and routing took 17 minutes at 6 threads and B1's sign-off about
-  as long as B0's, after B0's build.
 * B1 changes nine masks, Metal1 to Metal5 and Via1 to Via4, and keeps
   TopVia1, TopMetal1, TopVia2 and TopMetal2 (`scripts/b1_report.py`). B1 is
   routed the plain way, which may move neighbouring wires on any layer up to
   Metal5; holding every unchanged net fixed, to keep more masks, left 971
   violations on the change (run 24).
-* Sign-off's frozen figures for B1 count 7 cells removed, while its
-  `base_layers` item finds 0 changes and `scripts/b1_report.py` finds every
-  instance with its master and place: they are the tie cells whose only net
-  the change removed, which stay placed and drawn with their outputs open.
+* Sign-off's frozen figures for B1 count 7 cells removed while its
+  `base_layers` item finds 0 changes: they are the 7 tie cells whose only net
+  the change took away, which stand in sign-off's own B1 netlist with no
+  connection and are drawn where B0 has them (run 26).
 * The RTL check's compare points that rest on random cycles (422 of 20,176
-  in runs 16 to 22, 428 in runs 24 and 25) stay open (run 15): they are the
+  in runs 16 to 22, 428 in runs 24 to 26) stay open (run 15): they are the
   Booth-encoded products and the sums behind them, and dropping Booth would
   cost 58,000 um2. Equivalence of the final netlists with the synthesized
   one is a full proof in A0, B0 and B1.
 * Under `--release`, sign-off's DRC check runs the kit's main deck without
   its extra rules for a block of this size; runs 19 and 21 ran them on
-  release 1.1's databases, and runs 24 and 25 on A0, B0 and B1, all clean.
+  release 1.1's databases, and run 26 on A0, B0 and B1, all clean.
 
-| target | limit | A0 release 1.1, cf6df2d, run 22 | A0 run 24 | B0 release 1.1, run 22 | B0 run 24 | B1 run 24 |
+| target | limit | A0 release 1.1, cf6df2d, run 22 | A0 run 26 | B0 release 1.1, run 22 | B0 run 26 | B1 run 26 |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (release bars) | PASS | PASS (release bars) | FAIL: the two items below | not run: run 24 stopped in B1's routing step |
-| standard-cell area | <= 920,000 um2 | 901,407 um2 | 917,526 um2, 8,622 of it spares | 903,916 um2 | **920,055 um2** (open) | B0's cells |
-| power on the workload, typical | <= 28.5 mW | 22.79 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares | 22.81 mW | 23.66 mW, 7.80 in the clock network | not run |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.005 ns | +0.014 ns | +0.031 ns | +0.028 ns | not run |
-| hold WNS, fast, 40 ps (A0) and 60 ps (B0, B1) uncertainty | >= 0 | +0.043 ns | +0.057 ns | +0.060 ns | +0.055 ns | not run |
-| max transition, core | 1.2 ns (A0), 0.9 ns (B0, B1) | met | met | met, worst 0.764 ns | **0.915 ns on one pin** (open) | B0's pin (not changed by B1) |
-| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.424 ns (own check) | 2.464 ns (own check, extracted) | 2.426 ns (own check) | 2.16 ns mean (sign-off) | not run |
-| clock skew, slow | <= 0.7 ns | 0.385 ns (sign-off) | 0.413 ns (sign-off); 0.454 ns (own check) | 0.392 ns (sign-off) | 0.417 ns (sign-off) | not run |
-| hold cells | < 8% of cell area | 0.94% | 0.98% | 1.07% | 1.14% | 1.14% |
-| static IR drop | <= 3% per rail | 0.09% | 0.11% | 0.09% | 0.11% | not run |
-| DRC, LVS, routing, antenna | clean | clean | clean | clean | clean | not run |
-| equivalence | full proof | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | not run (configured against the resynthesized patched RTL) |
-| mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% | 87%, 95% | 87%, 95% | 87%, 95% on B1's RTL (coverage and mutants run alone) |
-| cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | | 122 added, 27 moved | 138 added (0.23%), 31 moved (0.05%) of 59,263 (own report); 124 and 31 (sign-off); all 616 spares unchanged (own report) | not run (B1's routing step stops on any cell change; sign-off keeps the base layers) |
-| spares | about 1% of the cell area | | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | | unchanged (own report) | 16 used (b1_eco report); 600 free |
+| sign-off | SIGNOFF PASS | PASS (release bars) | PASS (29 checks) | PASS (release bars) | PASS (30 checks) | PASS (30 checks) |
+| standard-cell area | <= 920,000 um2 | 901,407 um2 | 917,526 um2, 8,622 of it spares | 903,916 um2 | 918,587 um2 | 918,587 um2 (B0's cells) |
+| power on the workload, typical | <= 28.5 mW | 22.79 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares (run 24) | 22.81 mW | 23.63 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.005 ns | +0.014 ns | +0.031 ns | +0.037 ns | +0.036 ns |
+| hold WNS, fast, 40 ps (A0) and 60 ps (B0, B1) uncertainty | >= 0 | +0.043 ns | +0.057 ns | +0.060 ns | +0.054 ns | +0.054 ns |
+| max transition, core | 1.2 ns (A0), 0.9 ns (B0, B1) | met | met, worst 1.007 ns | met, worst 0.764 ns | met, worst 0.764 ns | met, worst 0.808 ns |
+| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.424 ns (own check) | 2.464 ns (own check) | 2.426 ns (own check) | 2.473 ns (own check) | 2.471 ns (own check) |
+| clock skew, slow | <= 0.7 ns | 0.385 ns (sign-off) | 0.413 ns (sign-off); 0.454 ns (own check) | 0.392 ns (sign-off) | 0.414 ns (sign-off); 0.454 ns (own check) | 0.413 ns (sign-off); 0.453 ns (own check) |
+| hold cells | < 8% of cell area | 0.94% | 0.98% | 1.07% | 1.15% | 1.15% |
+| static IR drop | <= 3% per rail | 0.09% | 0.11% | 0.09% | 0.11% | 0.11% |
+| DRC, LVS, routing, antenna | clean | clean | clean | clean | clean | clean |
+| equivalence | full proof | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | with A0's synthesized netlist | with the synthesized patched RTL |
+| mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% | 87%, 95% | 87%, 95% | 87%, 95% on B1's RTL |
+| cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | | 122 added, 27 moved | 201 added (0.34%), 32 moved (0.05%) (own report); 140 and 32 (sign-off); all 616 spares unchanged (own report) | 0 added, resized or moved; base layers unchanged (sign-off and own report) |
+| spares | about 1% of the cell area | | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | | unchanged (own report) | 32 used, 584 free (own report) |
 
-Run 24's figures come from its sign-off of each revision (`make signoff
-SIGNOFF_FLAGS=--record`) and its own checks; release 1.1's from run 22. Hold
-cells are `scripts/area_by_class.py`'s shares on run 24's databases.
+Run 26's figures come from its sign-off of each revision (`make signoff
+SIGNOFF_FLAGS=--record`) and its own checks (clock check, hold cells, ECO
+and B1 reports); release 1.1's from run 22. The spares' power is run 24's,
+on the same A0 database.
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
 die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
@@ -101,7 +96,7 @@ only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the landing checks: model tests, bench, coverage, mutants, the four-state check and B1's bench on its patched copy, beside the flow through global placement with the spares and scan chains (`make stitch`), the floorplan and macro-reset checks and early sign-off (`.ci/run` with an empty HOME, about 10 minutes) |
 | `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close` (with the antenna diodes) and `trim` are the repair rounds on the routed database's extraction, and the clock-tree stage ends with the clock check at three corners |
-| `make signoff` | the whole flow to GDS; A0's sign-off and own checks beside the B0 ECO, B0's sign-off beside the B1 ECO, B1's sign-off beside the own checks and the views of the three revisions (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; 4:12:47 for A0 and B0 in run 22, release 1.1) |
+| `make signoff` | the whole flow to GDS; A0's sign-off and own checks beside the B0 ECO, B0's sign-off beside the B1 ECO, B1's sign-off beside the own checks and the views of the three revisions (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; 4:12:47 for A0 and B0 in run 22, release 1.1, on an older machine; about 2:08 for the three revisions with `--record` in run 26) |
 | `make b0`, `make signoff-b0` | the B0 ECO on the A0 database, and its sign-off with the ECO report |
 | `make b1-src`, `make b1`, `make signoff-b1` | B1's patched sources in `build/b1/src`, B1 on the B0 database with its synthesized netlist, and its sign-off with B1's report of spares, nets and masks (`make b1-report`) |
 | `make views` | the hand-off views of the three revisions in `build/views/` |
