@@ -177,7 +177,8 @@ of run 4 stopped in detailed routing on that database's open clock port nets.
 "Run 25: B0 under the area goal and the slew limit, and B1 built" holds
 the B0 of release 1.2 with the long-net buffers and the area recovery, and
 B1; "Run 26: A0, B0 and B1 from an empty build folder, recorded" holds the
-sign-off of the three revisions (SIGNOFF PASS for each).
+sign-off of the three revisions (SIGNOFF PASS for each), and "Run 27: make
+signoff from a clean checkout of 352be7d (release 1.2)" their release.
 
 B1 metal fix
 ------------

@@ -1,15 +1,15 @@
 Integration notes
 =================
 
-The WPC engine (``wpc``) is delivered as a hardened block in revisions A0 and
-B0, and B1 is built and signed off (run 26) but not yet released. A0 is built to the base limits of the
+The WPC engine (``wpc``) is delivered as a hardened block in revisions A0,
+B0 and B1 (release 1.2, commit 352be7d). A0 is built to the base limits of the
 specification. B0 is the same netlist after an ECO on the routed A0 database,
 with 60 ps of hold margin and a core transition limit of 0.9 ns. B1 is a
 metal-only change of B0 that adds coefficient freeze (``STEP[16]``) and reads
 revision 0x02 (see :doc:`eco`). All three have the same outline, pins, supply
 pins, clock tree and macros, so the SoC can take any of them in the same place,
-and B1 keeps B0's base layers. The delivered views are release 1.1's, whose A0
-and B0 carry no spare cells yet (Revisions below).
+and B1 keeps B0's base layers. A0 and B0 carry 616 spare cells for later metal
+fixes; B1 uses 32 of them.
 Ports and registers are specified in :doc:`interface`, whose Revisions section
 gives the differences.
 
@@ -87,8 +87,8 @@ between them to time.
 
 The clock tree of ``clk`` starts at a buffer beside the pin and reaches every
 register and macro through an H-tree trunk and about a hundred local heads
-(see the specification, Clock tree). It is the same in both revisions, since
-B0 freezes it. Figures on the A0 layout of run 13 (release 1.0), with extracted
+(see the specification, Clock tree). It is the same in the three revisions, since
+B0 and B1 freeze it. Figures on the A0 layout of run 13 (release 1.0), with extracted
 wires: the mean insertion delays are sign-off's, the latest sink and the spread
 the project's clock check (``scripts/check_clock.py``):
 
@@ -235,29 +235,46 @@ Revisions
    * - item
      - A0
      - B0
+     - B1
    * - sign-off
-     - SIGNOFF PASS under the release bars (run 22, release 1.1)
-     - SIGNOFF PASS under the release bars (run 22, release 1.1)
+     - SIGNOFF PASS under the release bars (run 27, release 1.2)
+     - SIGNOFF PASS under the release bars (run 27, release 1.2)
+     - SIGNOFF PASS under the release bars (run 27, release 1.2)
    * - hold uncertainty, core transition
      - 40 ps, 1.2 ns
      - 60 ps, 0.9 ns
+     - 60 ps, 0.9 ns
    * - setup and hold slack at the block's limits
-     - +0.005 ns slow, +0.043 ns fast (sign-off, run 22)
-     - +0.031 ns slow, +0.060 ns fast (sign-off, run 22)
+     - +0.014 ns slow, +0.057 ns fast (sign-off)
+     - +0.037 ns slow, +0.054 ns fast (sign-off)
+     - +0.036 ns slow, +0.054 ns fast (sign-off)
    * - static IR drop inside the block
-     - 0.09% of 1.2 V, every TopMetal1 strap held at the supply
-     - same grid, 0.09%
+     - 0.11% of 1.2 V, every TopMetal1 strap held at the supply
+     - same grid, 0.11%
+     - same grid, 0.11%
    * - power on the bench workload, typical
-     - 22.79 mW (sign-off, run 22); 7.26 mW of it in the clock network (run 19's report on the same database)
-     - 22.81 mW (sign-off, run 22)
+     - 23.64 mW (sign-off); 7.80 mW of it in the clock network
+     - 23.63 mW (sign-off)
+     - 23.64 mW (sign-off)
+   * - clock network mean latency at slow (sign-off)
+     - 2.159 ns
+     - 2.167 ns
+     - 2.166 ns
+   * - ``ID[15:8]``, ``STEP[16]``
+     - 0x01, reads 0
+     - 0x01, reads 0
+     - 0x02, FREEZE
 
 The IR drop is the block's own share, with sign-off's default sources (every
 TopMetal1 strap at the supply); the SoC's grid adds its drop on top. Pins, their sides and layers,
-the supply straps and the macros are the same in both revisions.
+the supply straps and the macros are the same in the three revisions.
 
-The table gives release 1.1 (cf6df2d), whose views are the delivered ones.
-Against release 1.0 (b328bdf, run 13: setup +0.031 ns and hold +0.041 ns for
-A0, +0.033 ns and +0.031 ns for B0, 0.15% of IR drop, 29.99 mW) it keeps the
-outline, pins, supply pins and macros and changes the cells inside; the clock
-network's mean latency at slow is 2.09 ns against 2.19 ns, which a top that
-balances to the block's Liberty models sees in them.
+The table gives release 1.2 (352be7d), whose views are the delivered ones;
+the figures are those of run 26, whose final databases run 27 rebuilt with
+the same MD5 sums. Against release 1.1 (cf6df2d, run 22: setup +0.005 ns and
+hold +0.043 ns for A0, +0.031 ns and +0.060 ns for B0, 0.09% of IR drop,
+22.79 and 22.81 mW) it keeps the outline, pins, supply pins and macros and
+changes the cells inside: the spare cells and the revision tie cells are new,
+and the clock network's mean latency at slow is 2.16 ns against 2.09 ns,
+which a top that balances to the block's Liberty models sees in them. Release
+1.0 (b328bdf, run 13) had 2.19 ns.

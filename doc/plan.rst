@@ -645,6 +645,13 @@ with 0.5 ns of setup slack; run 25 rebuilt B0 so on run 24's A0 (918,587 um2,
 change ending on a spare buffer and every far net of B0 that it reads tapped
 by one. Run 26 built the three revisions from an empty build folder with
 ``make signoff SIGNOFF_FLAGS=--record`` and signed off each (B0 and B1
-+0.037 and +0.036 ns of setup, +0.054 ns of hold at 60 ps). Release 1.2 is
-not yet cut: it needs ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout.
++0.037 and +0.036 ns of setup, +0.054 ns of hold at 60 ps).
+
+Release 1.2 is commit 352be7d. Run 27: ``make signoff SIGNOFF_FLAGS=--release NUM=8`` from
+a clean checkout with the lock beside it gave SIGNOFF PASS for A0, B0 and B1
+under the release bars, each equal to its run-26 row, with every own check and
+the views of the three revisions, in 2:07:34. A0: setup +0.014 ns, hold
++0.057 ns, 917,526 um2, 23.64 mW; B0: +0.037 ns, +0.054 ns at 60 ps,
+918,587 um2, 23.63 mW, 0.24% of cells added and 0.05% moved; B1: +0.036 ns,
++0.054 ns, 23.64 mW, 32 spares taken and no base layer changed. The
+commits after 352be7d change records and documents only.

@@ -251,3 +251,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout, extra rules included)
      - 917,526; B0 and B1 918,587
      - :doc:`run26_record`
+   * - 27
+     - 352be7d (release 1.2), clean clone, empty build folder
+     - make signoff --release NUM=8: SIGNOFF PASS for A0, B0 and B1 under the release bars, each equal to run 26's row; every own check passed; 2:07:34
+     - A0 +0.014, B0 +0.037, B1 +0.036 (sign-off)
+     - A0 +0.057, B0 +0.054, B1 +0.054 (sign-off, fast)
+     - 0
+     - 0 (router), clean (KLayout, main deck)
+     - 917,526; B0 and B1 918,587
+     - :doc:`run27_release`

@@ -18,23 +18,19 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.1 is commit cf6df2d** (run 22, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout in 4:12:47 at 8 threads; A0 and
-B0 signed off). Release 1.0 is commit b328bdf (run 13). Both stay buildable
-from their commits.
-
-**Release 1.2 is in progress and not released.** A0 now carries 616 spare
-cells (0.9% of the standard-cell area) and an ID revision byte held on tie
-cells, so that a later stepping can be a metal-only fix, and B1 is that fix on
-B0: coefficient freeze (`STEP[16]`) and revision 0x02, made on 32 spare cells
-without a base-layer change (doc/plan.rst, Spare cells and metal fixes;
-doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). Run 26 ran `make
-signoff SIGNOFF_FLAGS=--record NUM=8` at 4b7080a from an empty build folder:
-SIGNOFF PASS for `wpc` (A0), `wpc_b0` and `wpc_b1`, every own check and the
-views of the three revisions passed, in about 2:08 on this machine
-(runs/run26_record.rst). Nothing is listed in `signoff/pending`. Release 1.2
-needs `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which
-compares each revision with its row of `runs/signoff.csv` from run 26.
+**Release 1.2 is commit 352be7d** (run 27, `make signoff
+SIGNOFF_FLAGS=--release NUM=8` from a clean checkout with the lock beside it,
+in 2:07:34 at 8 threads): SIGNOFF PASS for `wpc` (A0), `wpc_b0` (B0) and
+`wpc_b1` (B1), each compared with its row of `runs/signoff.csv` from run 26,
+every own check and the views of the three revisions passed
+(runs/run27_release.rst). A0 carries 616 spare cells (0.9% of the
+standard-cell area) and an ID revision byte held on tie cells, so that a
+later stepping can be a metal-only fix, and B1 is that fix on B0: coefficient
+freeze (`STEP[16]`) and revision 0x02, made on 32 spare cells without a
+base-layer change (doc/plan.rst, Spare cells and metal fixes; doc/eco.rst, B1
+metal fix; doc/interface.rst, Revisions). Nothing is listed in
+`signoff/pending`. Release 1.1 is commit cf6df2d (run 22) and release 1.0
+commit b328bdf (run 13); both stay buildable from their commits.
 
 Open:
 
@@ -48,7 +44,7 @@ Open:
   the change took away, which stand in sign-off's own B1 netlist with no
   connection and are drawn where B0 has them (run 26).
 * The RTL check's compare points that rest on random cycles (422 of 20,176
-  in runs 16 to 22, 428 in runs 24 to 26) stay open (run 15): they are the
+  in runs 16 to 22, 428 in runs 24 to 27) stay open (run 15): they are the
   Booth-encoded products and the sums behind them, and dropping Booth would
   cost 58,000 um2. Equivalence of the final netlists with the synthesized
   one is a full proof in A0, B0 and B1.
@@ -56,9 +52,9 @@ Open:
   its extra rules for a block of this size; runs 19 and 21 ran them on
   release 1.1's databases, and run 26 on A0, B0 and B1, all clean.
 
-| target | limit | A0 release 1.1, cf6df2d, run 22 | A0 run 26 | B0 release 1.1, run 22 | B0 run 26 | B1 run 26 |
+| target | limit | A0 release 1.1, cf6df2d, run 22 | A0 release 1.2, 352be7d, run 27 | B0 release 1.1, run 22 | B0 release 1.2, run 27 | B1 release 1.2, run 27 |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (release bars) | PASS (29 checks) | PASS (release bars) | PASS (30 checks) | PASS (30 checks) |
+| sign-off | SIGNOFF PASS | PASS (release bars) | PASS (release bars, 30 checks) | PASS (release bars) | PASS (release bars, 31 checks) | PASS (release bars, 31 checks) |
 | standard-cell area | <= 920,000 um2 | 901,407 um2 | 917,526 um2, 8,622 of it spares | 903,916 um2 | 918,587 um2 | 918,587 um2 (B0's cells) |
 | power on the workload, typical | <= 28.5 mW | 22.79 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares (run 24) | 22.81 mW | 23.63 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network |
 | setup WNS, slow, 220 ps uncertainty | >= 0 | +0.005 ns | +0.014 ns | +0.031 ns | +0.037 ns | +0.036 ns |
@@ -74,10 +70,11 @@ Open:
 | cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | | 122 added, 27 moved | 201 added (0.34%), 32 moved (0.05%) (own report); 140 and 32 (sign-off); all 616 spares unchanged (own report) | 0 added, resized or moved; base layers unchanged (sign-off and own report) |
 | spares | about 1% of the cell area | | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | | unchanged (own report) | 32 used, 584 free (own report) |
 
-Run 26's figures come from its sign-off of each revision (`make signoff
-SIGNOFF_FLAGS=--record`) and its own checks (clock check, hold cells, ECO
-and B1 reports); release 1.1's from run 22. The spares' power is run 24's,
-on the same A0 database.
+Release 1.2's figures are those of run 26 (`make signoff
+SIGNOFF_FLAGS=--record`), whose final databases run 27 rebuilt with the same
+MD5 sums; they come from the sign-off of each revision and the own checks
+(clock check, hold cells, ECO and B1 reports). Release 1.1's are from run 22.
+The spares' power is run 24's, on the same A0 database.
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
 die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
@@ -96,7 +93,7 @@ only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the landing checks: model tests, bench, coverage, mutants, the four-state check and B1's bench on its patched copy, beside the flow through global placement with the spares and scan chains (`make stitch`), the floorplan and macro-reset checks and early sign-off (`.ci/run` with an empty HOME, about 10 minutes) |
 | `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close` (with the antenna diodes) and `trim` are the repair rounds on the routed database's extraction, and the clock-tree stage ends with the clock check at three corners |
-| `make signoff` | the whole flow to GDS; A0's sign-off and own checks beside the B0 ECO, B0's sign-off beside the B1 ECO, B1's sign-off beside the own checks and the views of the three revisions (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; 4:12:47 for A0 and B0 in run 22, release 1.1, on an older machine; about 2:08 for the three revisions with `--record` in run 26) |
+| `make signoff` | the whole flow to GDS; A0's sign-off and own checks beside the B0 ECO, B0's sign-off beside the B1 ECO, B1's sign-off beside the own checks and the views of the three revisions (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; 4:12:47 for A0 and B0 in run 22, release 1.1, on an older machine; 2:07:34 for the three revisions in run 27, release 1.2) |
 | `make b0`, `make signoff-b0` | the B0 ECO on the A0 database, and its sign-off with the ECO report |
 | `make b1-src`, `make b1`, `make signoff-b1` | B1's patched sources in `build/b1/src`, B1 on the B0 database with its synthesized netlist, and its sign-off with B1's report of spares, nets and masks (`make b1-report`) |
 | `make views` | the hand-off views of the three revisions in `build/views/` |
