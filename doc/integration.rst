@@ -84,7 +84,8 @@ Clocks
 
 The two clocks are asynchronous. Every crossing is inside the block (a
 four-phase handshake through two-flop synchronizers), so the SoC has no path
-between them to time.
+between them to time. ``reg_clk`` may stop between transfers, and ``irq`` then
+holds its level until ``reg_clk`` runs again.
 
 The clock tree of ``clk`` starts at a buffer beside the pin and reaches every
 register and macro through an H-tree trunk and about a hundred local heads

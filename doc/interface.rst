@@ -149,6 +149,9 @@ Away from resets a transfer runs on these edges:
   after that edge for an accepted bank word read or write, and exactly 1 cycle
   after it for every other transfer (registers, refused bank accesses and
   unmapped addresses).
+* A register access is made at the edge that raises the acknowledge. A write
+  takes effect at that edge, and a new ENABLE first applies to the beat
+  registered at it. A read returns the values held just before it.
 * ``reg_ack`` rises at the third ``reg_clk`` edge after the acknowledge.
 * The acknowledge falls at the third ``clk`` edge after the edge that raises
   ``reg_ack``. The port is free again from the fourth ``reg_clk`` edge after
@@ -156,7 +159,8 @@ Away from resets a transfer runs on these edges:
 
 At 137 MHz and 100 MHz, ``reg_ack`` therefore rises 4 or 5 ``reg_clk`` cycles
 after the start of a register transfer and 8 or 9 after the start of a bank
-word, and the next transfer can start 5 or 6 cycles after ``reg_ack``.
+word, and the next transfer can start 5 or 6 cycles after ``reg_ack``. The
+handshake and reset rules in this document are given for these rated clocks.
 
 Address map
 -----------
@@ -201,8 +205,7 @@ function (``STEP[16]`` in B1). All reset values are 0 except ``ID``.
      - ``STATUS``
      - RO
      - ``[0]`` BUSY (a clear is running or the pipeline holds a beat of a run),
-       ``[1]`` CLEARING, ``[2]`` RUN (the last beat in the input register was in
-       a run)
+       ``[1]`` CLEARING, ``[2]`` RUN (the input register holds a beat of a run)
    * - 0x03
      - ``ALIGN``
      - RW
@@ -250,11 +253,18 @@ function (``STEP[16]`` in B1). All reset values are 0 except ``ID``.
      - RW
      - measured samples since last written, wraps at 2^32
 
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. CLEAR_DONE is set
-when a clear finishes, RUN_END when the pipeline has finished every beat of a
-run (the banks are then settled), and COUNT_FROZEN when a statistics update
-brings a count to 65,535. RUN_END is set for every run, also one too short to
-measure a sample. A firmware write of 65,535 into a count does not set
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It follows that
+value one ``clk`` cycle later, through a two-flop synchronizer into ``reg_clk``.
+CLEAR_DONE is set when a clear finishes, RUN_END when the pipeline has finished
+every beat of a run (the banks are then settled), and COUNT_FROZEN when a
+statistics update brings a count to 65,535. For a beat in the input register in
+cycle ``t`` (:doc:`plan`, Timing at the banks), COUNT_FROZEN is set at
+``E(t+8)`` with the statistics write that freezes the count, and RUN_END at
+``E(t+10)`` for the last beat of a run, the edge of its coefficient write.
+CLEAR_DONE is set at the edge that latches the last write of a clear, 259
+``clk`` cycles after the edge at which the ``CLEAR`` write takes effect, and
+BUSY and CLEARING fall at that edge. RUN_END is set for every run, also one too
+short to measure a sample. A firmware write of 65,535 into a count does not set
 COUNT_FROZEN. ``SAMPLES`` counts every measured sample, also one whose
 statistics entry is frozen. A ``CLEAR`` write with no bank selected runs the
 same 256 cycles, writes nothing and sets CLEAR_DONE.
@@ -374,9 +384,10 @@ meet, and each has one outcome.
   ``reg_err`` within 4 ``reg_clk`` cycles of the assertion. A bank write that
   the ``clk`` side had already made stays made. Every register returns to its
   reset value.
-* A request while ``rst_n`` is low. It completes with ``reg_err`` and no effect.
-  So can a request made in the first 60 ns after ``rst_n`` rises, while the
-  ``reg_clk`` side still sees the reset; after that every request is served.
+* A transfer that starts while the ``reg_clk`` side sees ``rst_n`` low. It
+  completes with ``reg_err`` and no effect, and ``reg_ack`` rises at the edge
+  that starts it. So can a request that the port samples up to the fourth
+  ``reg_clk`` edge after ``rst_n`` rises. After that every request is served.
 * A ``rst_n`` assertion before the ``reg_clk`` edge that raises ``reg_ack``.
   The transfer completes with ``reg_err``, even when its access was already
   made.

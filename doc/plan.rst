@@ -365,9 +365,10 @@ Each is asserted asynchronously and released through a two-flop synchronizer.
 The flops that drive macro pins and clock-gate enables take a second copy of
 the reset whose assertion is also synchronized to ``clk``, so that a reset
 arriving just before an edge never splits a write between the two statistics
-macros or shortens a macro clock pulse. Bank contents are never reset. Neither
-are the handshake's held address, write data and read data registers, which load
-only at the start of a transfer.
+macros or shortens a macro clock pulse. A bank write at the macro pins when
+``rst_n`` asserts is latched at the next ``clk`` edge, and no later write is
+made. Bank contents are never reset. Neither are the handshake's held address,
+write data and read data registers, which load only at the start of a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -384,13 +385,14 @@ only at the start of a transfer.
      - request side of the handshake, ``reg_ack``, ``reg_err``, ``reg_rdata``,
        ``irq``
 
-While the ``clk`` domain is in reset, and for any transfer during which the
-``reg_clk`` side saw that reset, the request completes with ``reg_err`` and no
-effect. A request in flight when ``reg_rst_n`` asserts may or may not take
-effect and is never torn. After its reset the ``reg_clk`` side waits for the
-acknowledge to fall before it starts a new transfer. No port accepts a transfer
-while the logic behind it is in reset. ``interface.rst`` gives the outcome at
-the ports.
+A transfer that starts while the ``reg_clk`` side sees ``rst_n`` low completes
+with ``reg_err`` and no effect. One in flight when ``rst_n`` asserts also
+completes with ``reg_err``, but a bank write that the ``clk`` side had already
+made stays made. A request in flight when ``reg_rst_n`` asserts may or may not
+take effect and is never torn. After its reset the ``reg_clk`` side waits for
+the acknowledge to fall before it starts a new transfer. No port accepts a
+transfer while the logic behind it is in reset. :doc:`interface` gives the
+outcome at the ports.
 
 Modes and scan
 ~~~~~~~~~~~~~~
