@@ -26,8 +26,10 @@ KLAYOUT := klayout
 
 # D0 takes A0's settings, grid and clock scripts and reads B0's constraints (flow/wpc_d0/setup.tcl).
 BLOCK_BASE_wpc_d0 := flow/wpc/setup.tcl flow/wpc/grid.tcl flow/wpc/clock.tcl
-BLOCK_SDC_wpc := $(wildcard constraints/wpc_*.sdc)
-BLOCK_SDC_wpc_d0 := $(BLOCK_SDC_wpc) constraints/b0/wpc_func.sdc constraints/b0/wpc_shift.sdc
+# The flow reads the functional constraints only. Sign-off, the ECO reports and the views read every mode.
+BLOCK_SDC_wpc := constraints/wpc_func.sdc constraints/wpc_interface.sdc
+BLOCK_SDC_wpc_d0 := $(BLOCK_SDC_wpc) constraints/b0/wpc_func.sdc
+MODE_SDC := $(wildcard constraints/*.sdc constraints/b0/*.sdc)
 FLOW_LIB := flow/lib.tcl flow/$(BLOCK)/setup.tcl $(BLOCK_BASE_$(BLOCK))
 ROUTING := flow/routing_layers.tcl $(wildcard flow/$(BLOCK)/routing.tcl)
 SDC := $(BLOCK_SDC_$(BLOCK))
@@ -89,7 +91,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.hash
 	$(call run_stage,$(OPENROAD) flow/scan.tcl,scan)
 scan: $(BUILD)/scan.odb
 
-$(BUILD)/grid.hash: $(BUILD)/scan.odb flow/grid.tcl flow/$(BLOCK)/grid.tcl $(FLOW_LIB) FORCE
+$(BUILD)/grid.hash: $(BUILD)/scan.odb flow/grid.tcl flow/supplies.tcl flow/$(BLOCK)/grid.tcl $(FLOW_LIB) FORCE
 	$(call stamp,GRID)
 $(BUILD)/grid.odb: $(BUILD)/grid.hash
 	$(call run_stage,$(OPENROAD) flow/grid.tcl,grid)
@@ -103,20 +105,20 @@ $(BUILD)/gplace.odb: $(BUILD)/gplace.hash
 gplace: $(BUILD)/gplace.odb
 
 # Spare cells go in after global placement, among the logic of each tile (doc/plan.rst, Spare cells).
-$(BUILD)/spares.hash: $(BUILD)/gplace.odb flow/spares.tcl $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/spares.hash: $(BUILD)/gplace.odb flow/spares.tcl flow/supplies.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,SPARES)
 $(BUILD)/spares.odb: $(BUILD)/spares.hash
 	$(call run_stage,$(OPENROAD) flow/spares.tcl,spares)
 spares: $(BUILD)/spares.odb
 
-$(BUILD)/place.hash: $(BUILD)/spares.odb flow/place.tcl flow/stitch.tcl flow/repair_lib.tcl $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/place.hash: $(BUILD)/spares.odb flow/place.tcl flow/stitch.tcl flow/supplies.tcl flow/repair_lib.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,PLACEMENT|SCAN)
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 place: $(BUILD)/place.odb
 
 # The landing checks' stitched placement (flow/stitch_only.tcl): the place stage's first step alone.
-$(BUILD)/stitch.hash: $(BUILD)/spares.odb flow/stitch_only.tcl flow/stitch.tcl $(FLOW_LIB) FORCE
+$(BUILD)/stitch.hash: $(BUILD)/spares.odb flow/stitch_only.tcl flow/stitch.tcl flow/supplies.tcl $(FLOW_LIB) FORCE
 	$(call stamp,SCAN)
 $(BUILD)/stitch.odb: $(BUILD)/stitch.hash
 	$(call run_stage,$(OPENROAD) flow/stitch_only.tcl,stitch)
@@ -215,6 +217,7 @@ CHECK_STAGE ?= final
 CHECK_DB := $(BUILD)/$(CHECK_STAGE).odb
 CHECKS := build/checks
 CLOCK_SPEF ?=
+OPEN_SUPPLY_CELL ?= spare_*_nand2_1_0
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 # The layout that sign-off reads is the build folder. SIGNOFF_FLAGS=--record writes runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release applies the release bars against it.
@@ -223,7 +226,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM)
 
 .PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad check-clock check-clock-bad \
-	check-hold check-hold-bad check-tm2 check-tm2-bad check-macro-resets check-macro-resets-bad check-fourstate-netlist cases test-model signoff-function signoff-early signoff signoff-revisions ci
+	check-hold check-hold-bad check-tm2 check-tm2-bad check-macro-resets check-macro-resets-bad check-supplies check-supplies-bad check-fourstate-netlist cases test-model signoff-function signoff-early signoff signoff-revisions ci
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -278,6 +281,16 @@ check-tm2-bad:
 	@if $(OPENROAD_PYTHON) scripts/check_topmetal2.py --def tests/cases/topmetal2/close_straps.def --allow-shapes; then \
 		echo "check_topmetal2 passed straps 3 um apart"; exit 1; \
 	else echo "check_topmetal2 failed as expected on the database"; fi
+
+# Every supply pin of every cell on a net. The stitch, place and fill stages make the same check; the bad
+# input is the database with one spare gate's supply pins disconnected.
+check-supplies: $(CHECK_DB)
+	FLOW_DB=$(CHECK_DB) $(OPENROAD) flow/check_supplies.tcl
+
+check-supplies-bad: $(CHECK_DB)
+	@if FLOW_DB=$(CHECK_DB) FLOW_OPEN_SUPPLY=$(OPEN_SUPPLY_CELL) $(OPENROAD) flow/check_supplies.tcl; then \
+		echo "check_supplies passed a cell with its supply pins on no net"; exit 1; \
+	else echo "check_supplies failed as expected"; fi
 
 check-macro-resets: $(CHECK_DB)
 	$(OPENROAD_PYTHON) scripts/check_macro_resets.py $(CHECK_DB)
@@ -372,6 +385,7 @@ ci:
 		"$(MAKE) check-floorplan FLOORPLAN_STAGE=stitch" \
 		"$(MAKE) check-floorplan-bad FLOORPLAN_STAGE=stitch" \
 		"$(MAKE) check-macro-resets check-macro-resets-bad CHECK_STAGE=stitch" \
+		"$(MAKE) check-supplies-bad CHECK_STAGE=stitch" \
 		"$(MAKE) signoff-early EARLY_STAGE=stitch" \
 		"$(MAKE) BLOCK=wpc_d0 stitch" \
 		"$(MAKE) BLOCK=wpc_d0 check-macro-resets CHECK_STAGE=stitch" \
@@ -385,7 +399,6 @@ ci:
 # B0 is a script on the routed A0 database. Its start is a copy of that database, kept beside the result,
 # so that [frozen] compares with what the ECO actually read.
 B0 ?= build/b0
-B0_SDC := constraints/b0/wpc_func.sdc constraints/b0/wpc_shift.sdc
 ECO_STAGES := start final
 ECO_MODES := func shift
 ECO_CORNERS := slow typ fast
@@ -409,7 +422,7 @@ $(B0)/start.odb $(B0)/parasitics/start_slow.spef $(B0)/parasitics/start_typ.spef
 	cp $(BUILD)/final.odb $(B0)/start.odb
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_DB=$(B0)/start.odb FLOW_SPEF=$(B0)/parasitics/start $(OPENROAD) flow/views_spef.tcl,start_spef)
 
-$(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC) FORCE
+$(B0)/eco.hash: $(B0)/start.odb flow/wpc/eco.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) constraints/b0/wpc_func.sdc FORCE
 	$(call stamp,ROUTING)
 $(B0)/eco.odb: $(B0)/eco.hash
 	$(call run_in,$(B0),FLOW_BUILD=$(B0) $(OPENROAD) flow/wpc/eco.tcl,eco)
@@ -419,7 +432,7 @@ $(B0)/eco.odb: $(B0)/eco.hash
 # setup again on the nets it changed (run 19: +0.022 ns repaired, -0.018 ns routed, on two endpoints), so
 # a second round trims the first on the first's extraction (run 21). FLOW_REVISION=b0 keeps the wires of
 # the failing paths' nets that a round does not change. Each round writes its reports over the last.
-B0_TRIM_DEPS := flow/trim.tcl flow/repair_lib.tcl flow/supplies.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) $(B0_SDC)
+B0_TRIM_DEPS := flow/trim.tcl flow/repair_lib.tcl flow/supplies.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) constraints/b0/wpc_func.sdc
 # $(1) the round's input stage, $(2) its output stage, $(3) its stamp and log
 define b0_trim_round
 $(B0)/$(3).hash: $(B0)/$(1).odb $(B0_TRIM_DEPS) FORCE
@@ -437,7 +450,7 @@ $(B0)/parasitics/final_slow.spef $(B0)/parasitics/final_typ.spef $(B0)/parasitic
 
 # $(1) stage, $(2) mode, $(3) corner
 define eco_figures
-$(B0)/reports/eco_$(1)_$(2)_$(3).txt: $(B0)/$(1).odb $(B0)/parasitics/$(1)_$(3).spef flow/eco.tcl $(B0_SDC) $(SDC)
+$(B0)/reports/eco_$(1)_$(2)_$(3).txt: $(B0)/$(1).odb $(B0)/parasitics/$(1)_$(3).spef flow/eco.tcl $(MODE_SDC)
 	$$(call run_in,$(B0),FLOW_BUILD=$(B0) FLOW_STAGE=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_SDC=constraints/b0/wpc_$(2).sdc $$(OPENROAD) flow/eco.tcl,eco_$(1)_$(2)_$(3))
 endef
 $(foreach stage,$(ECO_STAGES),$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_figures,$(stage),$(mode),$(corner))))))
@@ -494,10 +507,10 @@ $(VIEWS)/$(1)/wpc.lef $(VIEWS)/$(1)/wpc.v &: $(2)/final.odb flow/views_abstract.
 $(VIEWS)/$(1)/wpc_slow.spef $(VIEWS)/$(1)/wpc_typ.spef $(VIEWS)/$(1)/wpc_fast.spef &: $(2)/final.odb flow/views_spef.tcl
 	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc $$(OPENROAD) flow/views_spef.tcl,spef)
 
-$(VIEWS)/$(1)/wpc_%.lib: $(VIEWS)/$(1)/wpc_%.spef $(2)/final.odb flow/views.tcl flow/views_lib.tcl $(3)/wpc_func.sdc $(SDC)
+$(VIEWS)/$(1)/wpc_%.lib: $(VIEWS)/$(1)/wpc_%.spef $(2)/final.odb flow/views.tcl flow/views_lib.tcl $(MODE_SDC)
 	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc FLOW_CORNER=$$* FLOW_SDC=$(3)/wpc_func.sdc FLOW_VIEWS=$(VIEWS)/$(1) $$(OPENROAD) flow/views.tcl,liberty_$$*)
 
-$(VIEWS)/$(1)/wpc_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/wpc_$(corner).spef) $(2)/final.odb flow/views_sdc.tcl $(3)/wpc_%.sdc $(SDC)
+$(VIEWS)/$(1)/wpc_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/wpc_$(corner).spef) $(2)/final.odb flow/views_sdc.tcl $(MODE_SDC)
 	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc FLOW_MODE=$$* FLOW_SDC=$(3)/wpc_$$*.sdc FLOW_VIEWS=$(VIEWS)/$(1) $$(OPENROAD) flow/views_sdc.tcl,sdc_$$*)
 
 views-$(1): $(VIEWS)/$(1)/wpc.gds $(VIEWS)/$(1)/wpc.lef $(VIEWS)/$(1)/wpc.v $(VIEWS)/$(1)/interface.rst \
@@ -561,7 +574,7 @@ $(B1)/final.gds: $(B1)/final.odb flow/def.tcl flow/gds.py
 # Timing and electrical figures of the B1 database, beside B0's final figures for the record.
 # $(1) mode, $(2) corner
 define b1_figures
-$(B1)/reports/eco_final_$(1)_$(2).txt: $(B1)/final.odb $(B1)/parasitics/final_$(2).spef flow/eco.tcl $(B0_SDC) $(SDC)
+$(B1)/reports/eco_final_$(1)_$(2).txt: $(B1)/final.odb $(B1)/parasitics/final_$(2).spef flow/eco.tcl $(MODE_SDC)
 	$$(call run_in,$(B1),FLOW_BUILD=$(B1) FLOW_STAGE=final FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_SDC=constraints/b0/wpc_$(1).sdc $$(OPENROAD) flow/eco.tcl,eco_final_$(1)_$(2))
 endef
 $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(eval $(call b1_figures,$(mode),$(corner)))))

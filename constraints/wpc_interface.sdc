@@ -49,8 +49,8 @@ if {[info exists ::flow_test_pins_free] && $::flow_test_pins_free} {
   set test_inputs [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_reference -max 2.0 $test_inputs
   set_input_delay {*}$clk_reference -min 0.0 $test_inputs
-  # Flow only: both pins settle within a 40 ns shift period, where sign-off times them. At the 7.30 ns
-  # period their trees would take repair from the functional paths, so only their hold is kept here.
+  # Flow only: sign-off times scan_en in the shift mode at 40 ns, and test_mode is static during test. At the
+  # 7.30 ns period their trees would take repair from the functional paths, so only their hold is kept here.
   set_false_path -setup -from $test_inputs
 }
 

@@ -6,6 +6,7 @@ load_stage [expr {[info exists ::env(FLOW_FILL_FROM)] ? $::env(FLOW_FILL_FROM) :
 
 filler_placement $filler_cells
 connect_supplies
+check_supplies
 check_placement
 
 write_db $build/final.odb

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/repair_lib.tcl
+source $flow_dir/supplies.tcl
 
 # Chains are stitched in a fresh session: the estimator stops on nets changed after its last estimate.
 read_libraries
@@ -77,6 +78,10 @@ foreach inst [$db_block getInsts] {
   incr spares
 }
 puts "spares fixed: $spares"
+
+# SUPPLIES
+connect_supplies
+check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/lib.tcl
+source $flow_dir/supplies.tcl
 
 load_stage gplace
 set db_block [ord::get_db_block]
@@ -171,6 +172,9 @@ if {[llength $groups] < $spare_min_groups} {
 if {[lindex $distances end] > $spare_max_distance} {
   error [format "spares: a logic cell is %.0f um from its nearest group, over %.0f um" [lindex $distances end] $spare_max_distance]
 }
+
+connect_supplies
+check_supplies
 
 # The spare flops' scan pins are connected when the chains are stitched, at the start of the place stage.
 save_stage spares

@@ -13,3 +13,20 @@ proc connect_supplies {} {
     $inst setDoNotTouch 1
   }
 }
+
+proc check_supplies {} {
+  set open {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr count
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "supplies: [llength $open] supply pins on no net, first [lrange $open 0 4]"
+  }
+  puts "supplies: every supply pin of $count instances is on a net"
+}

@@ -53,6 +53,11 @@ name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

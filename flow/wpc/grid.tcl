@@ -4,7 +4,7 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # CORE GRID
