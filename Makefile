@@ -131,7 +131,7 @@ $(BUILD)/reports/congestion.rpt: $(BUILD)/congestion.hash
 congestion: $(BUILD)/reports/congestion.rpt
 
 # CLOCK TREE AND ROUTING
-$(BUILD)/cts.hash: $(BUILD)/place.odb flow/cts.tcl flow/repair_lib.tcl flow/$(BLOCK)/clock.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/cts.hash: $(BUILD)/place.odb flow/cts.tcl flow/repair_lib.tcl flow/supplies.tcl flow/$(BLOCK)/clock.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,CLOCK TREE|ROUTING)
 # The tree is judged where it is built, at three corners in both modes on the placement estimate.
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
@@ -139,7 +139,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(PYTHON) scripts/check_clock.py --db $@ --corners slow typ fast --work $(BUILD)/checks/clock_cts | tee $(BUILD)/reports/clock_cts.rpt
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/groute.hash: $(BUILD)/cts.odb flow/groute.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/groute.hash: $(BUILD)/cts.odb flow/groute.tcl flow/supplies.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
 	$(call run_stage,$(OPENROAD) flow/groute.tcl,groute)
@@ -155,7 +155,7 @@ route: $(BUILD)/route.odb
 # One round of antenna, electrical, setup and hold repair against the routed database's own extraction,
 # with the tree frozen, for what detailed routing changed.
 ECO_LIB := flow/eco_lib.tcl flow/views_lib.tcl flow/views_spef.tcl
-$(BUILD)/close.hash: $(BUILD)/route.odb flow/close.tcl flow/repair_lib.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/close.hash: $(BUILD)/route.odb flow/close.tcl flow/repair_lib.tcl flow/supplies.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING|CLOSING)
 $(BUILD)/close.odb: $(BUILD)/close.hash
 	$(call run_stage,{ FLOW_DB=$(BUILD)/route.odb FLOW_SPEF=$(BUILD)/parasitics/route $(OPENROAD) flow/views_spef.tcl \

@@ -2,6 +2,7 @@ source [file dirname [info script]]/lib.tcl
 source $flow_dir/views_lib.tcl
 source $flow_dir/eco_lib.tcl
 source $flow_dir/repair_lib.tcl
+source $flow_dir/supplies.tcl
 
 # A0 closing round on the routed database, timed on its own extraction, with the tree frozen.
 read_libraries
@@ -64,4 +65,6 @@ if {[unroute_changed $start_masters $start_connections $start_places]} {
   route_changed close
 }
 repair_eco_antennas 3 close
+connect_supplies
+check_supplies
 save_stage close

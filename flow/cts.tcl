@@ -1,5 +1,6 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/repair_lib.tcl
+source $flow_dir/supplies.tcl
 
 load_stage place
 apply_dont_use
@@ -29,4 +30,6 @@ check_placement
 
 estimate_parasitics -placement
 report_timing_summary cts
+connect_supplies
+check_supplies
 save_stage cts

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/lib.tcl
+source $flow_dir/supplies.tcl
 
 load_stage cts 1
 apply_dont_use
@@ -30,4 +31,6 @@ check_placement
 
 estimate_parasitics -global_routing
 report_timing_summary groute
+connect_supplies
+check_supplies
 save_stage groute

@@ -95,7 +95,8 @@ route_changed trim
 repair_eco_antennas 3 trim
 if {[info exists ::env(FLOW_TRIM_FILL)]} {
   filler_placement $filler_cells
-  connect_supplies
   check_placement
 }
+connect_supplies
+check_supplies
 save_stage $trim_to
