@@ -513,9 +513,14 @@ $(VIEWS)/$(1)/wpc_%.lib: $(VIEWS)/$(1)/wpc_%.spef $(2)/final.odb flow/views.tcl 
 $(VIEWS)/$(1)/wpc_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/wpc_$(corner).spef) $(2)/final.odb flow/views_sdc.tcl $(MODE_SDC)
 	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc FLOW_MODE=$$* FLOW_SDC=$(3)/wpc_$$*.sdc FLOW_VIEWS=$(VIEWS)/$(1) $$(OPENROAD) flow/views_sdc.tcl,sdc_$$*)
 
+# The window in which scan_en may change, against the clk edge at the block's pin, in the shift mode
+$(VIEWS)/$(1)/scan_enable_%.rpt: $(VIEWS)/$(1)/wpc_%.spef $(2)/final.odb flow/scan_enable.tcl flow/views_lib.tcl $(MODE_SDC)
+	$$(call run_in,$(VIEWS)/$(1),FLOW_BUILD=$(VIEWS)/$(1) FLOW_DB=$(2)/final.odb FLOW_SPEF=$(VIEWS)/$(1)/wpc FLOW_CORNER=$$* FLOW_SDC=$(3)/wpc_shift.sdc FLOW_REPORT=$$@ $$(OPENROAD) flow/scan_enable.tcl,scan_enable_$$*)
+
 views-$(1): $(VIEWS)/$(1)/wpc.gds $(VIEWS)/$(1)/wpc.lef $(VIEWS)/$(1)/wpc.v $(VIEWS)/$(1)/interface.rst \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/wpc_$(corner).lib $(VIEWS)/$(1)/wpc_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/wpc_$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/wpc_$(mode).sdc) \
+	$(foreach corner,slow fast,$(VIEWS)/$(1)/scan_enable_$(corner).rpt)
 endef
 $(eval $(call views_of,a0,$(BUILD),constraints))
 $(eval $(call views_of,b0,$(B0),constraints/b0))
