@@ -65,6 +65,12 @@ from = ["irq_line", "u_cdc.acknowledge", "u_cdc.requesting"]
 reason = "interrupt, acknowledge and request are levels that cross through two-flop synchronizers"
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "test_mode bypasses both reset synchronizers, so in test each reset reaches every flop of its clock directly; the tester changes a reset only while both clocks are stopped"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
