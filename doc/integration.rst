@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The WPC engine (``wpc``) is delivered as a hardened block in revisions A0,
-B0 and B1 (release 1.2, commit 352be7d), and D0 is the same netlist in the
+B0 and B1 (release 1.3, commit f35a399), and D0 is the same netlist in the
 square outline of a second SoC (Derivative D0 below). A0 is built to the base limits of the
 specification. B0 is the same netlist after an ECO on the routed A0 database,
 with 60 ps of hold margin and a core transition limit of 0.9 ns. B1 is a
@@ -225,8 +225,17 @@ Scan is full, in nine chains stitched by placement: chains 0 to 7 on ``clk``
 25 MHz on both clocks. ``scan_en`` selects shift and is the test enable of
 every clock gate. ``test_mode`` must be static during test. It bypasses the
 reset synchronizers so that the tester controls the resets. In function both
-are held at 0. The SDC of each mode (``func``, ``shift``) holds them at those
-values.
+are held at 0, as the ``func`` SDC holds them. The ``shift`` SDC holds
+``test_mode`` at 1 and leaves ``scan_en`` free, with the scan inputs' budget on
+both clocks, so its tree is timed at 40 ns to the scan enable of all 5,480 scan
+flops and 88 clock gates, for shift and capture edges alike.
+
+Against a ``clk`` edge at the block's pin, ``scan_en`` may change in the window
+below (``scan_enable_slow.rpt`` and ``scan_enable_fast.rpt`` among the views,
+written by ``flow/scan_enable.tcl``). The earliest time is set by hold at the
+nearest flops and the latest by setup at a lane's clock gate.
+
+WINDOW_TABLE
 
 Revisions
 ---------
@@ -239,9 +248,9 @@ Revisions
      - B0
      - B1
    * - sign-off
-     - SIGNOFF PASS under the release bars (run 27, release 1.2)
-     - SIGNOFF PASS under the release bars (run 27, release 1.2)
-     - SIGNOFF PASS under the release bars (run 27, release 1.2)
+     - SIGNOFF PASS under the release bars (run 30, release 1.3)
+     - SIGNOFF PASS under the release bars (run 30, release 1.3)
+     - SIGNOFF PASS under the release bars (run 30, release 1.3)
    * - hold uncertainty, core transition
      - 40 ps, 1.2 ns
      - 60 ps, 0.9 ns
@@ -271,9 +280,9 @@ The IR drop is the block's own share, with sign-off's default sources (every
 TopMetal1 strap at the supply); the SoC's grid adds its drop on top. Pins, their sides and layers,
 the supply straps and the macros are the same in the three revisions.
 
-The table gives release 1.2 (352be7d), whose views are the delivered ones;
-the figures are those of run 26, whose final databases run 27 rebuilt with
-the same MD5 sums. Against release 1.1 (cf6df2d, run 22: setup +0.005 ns and
+The table gives release 1.3 (f35a399), whose views are the delivered ones;
+the figures are those of run 26, whose final databases runs 27 (release 1.2)
+and 30 (release 1.3) rebuilt with the same MD5 sums. Against release 1.1 (cf6df2d, run 22: setup +0.005 ns and
 hold +0.043 ns for A0, +0.031 ns and +0.060 ns for B0, 0.09% of IR drop,
 22.79 and 22.81 mW) it keeps the outline, pins, supply pins and macros and
 changes the cells inside: the spare cells and the revision tie cells are new,
@@ -358,7 +367,6 @@ check.
      - 0.44 ns
 
 D0 gave SIGNOFF PASS in run 29 with setup +0.002 ns at slow, hold +0.048 ns
-at fast, 0.08% of IR drop and 23.33 mW on the workload. That run signed off
-the development build folder; the release run that rebuilds it from a clean
-checkout with the revisions has not been made, so D0's views are not yet
-part of a release.
+at fast, 0.08% of IR drop and 23.33 mW on the workload. Run 30 rebuilt it from
+a clean checkout beside the revisions and passed under the release bars with
+the same figures, so D0's views are part of release 1.3.

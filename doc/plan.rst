@@ -914,5 +914,9 @@ and the scripts of the later stages of A0, B0 and B1 differ from release
 1.2 only by the new procedures in ``flow/lib.tcl``, which they do not call,
 and by the fill stage's choice of its input, which gave run 26's A0 database
 again. Run 29 signed D0 off in the development build folder and wrote its row
-of ``runs/signoff.csv`` (fe13088). The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout, is still to be made.
+of ``runs/signoff.csv`` (fe13088).
+
+Release 1.3 is commit f35a399. Run 30: ``make signoff SIGNOFF_FLAGS=--release
+NUM=8`` from a clean checkout gave SIGNOFF PASS for A0, B0, B1 and D0, with
+every own check and the views of all four. The final databases of A0, B0 and
+B1 have run 26's MD5 sums, and D0's sign-off figures equal run 29's.
