@@ -46,17 +46,17 @@ wpc_b1,synth_cells,49895
 wpc_b1,timed_endpoints,23985
 wpc_b1,wire_length_um,3.9535e+06
 wpc_d0,bench_msamples_per_s,547.945
-wpc_d0,cell_area_um2,905255
+wpc_d0,cell_area_um2,905291
 wpc_d0,core_area_um2,3.07624e+06
 wpc_d0,core_aspect,1
 wpc_d0,die_area_um2,3.15183e+06
-wpc_d0,excepted_endpoints,1676
-wpc_d0,exceptions,12
-wpc_d0,hold_slack_ns,0.047907
+wpc_d0,excepted_endpoints,12872
+wpc_d0,exceptions,11
+wpc_d0,hold_slack_ns,0.049592
 wpc_d0,max_delays_ns,57.3
 wpc_d0,period_ns,7.3
-wpc_d0,power_mw,23.334
-wpc_d0,setup_slack_ns,0.002399
+wpc_d0,power_mw,23.3378
+wpc_d0,setup_slack_ns,0.011608
 wpc_d0,synth_cells,50326
-wpc_d0,timed_endpoints,24040
-wpc_d0,wire_length_um,3.42127e+06
+wpc_d0,timed_endpoints,29638
+wpc_d0,wire_length_um,3.42133e+06
