@@ -1,18 +1,18 @@
 name,figure,value
 wpc,bench_msamples_per_s,547.945
-wpc,cell_area_um2,917526
+wpc,cell_area_um2,917508
 wpc,core_area_um2,3.55052e+06
 wpc,die_area_um2,3.63433e+06
-wpc,excepted_endpoints,1678
-wpc,exceptions,12
-wpc,hold_slack_ns,0.056621
+wpc,excepted_endpoints,12814
+wpc,exceptions,11
+wpc,hold_slack_ns,0.056687
 wpc,max_delays_ns,57.3
 wpc,period_ns,7.3
-wpc,power_mw,23.6392
-wpc,setup_slack_ns,0.014348
+wpc,power_mw,23.6419
+wpc,setup_slack_ns,0.010015
 wpc,synth_cells,50326
-wpc,timed_endpoints,23981
-wpc,wire_length_um,3.93924e+06
+wpc,timed_endpoints,29549
+wpc,wire_length_um,3.93917e+06
 wpc_b0,bench_msamples_per_s,547.945
 wpc_b0,cell_area_um2,918587
 wpc_b0,cells_added_share,0.0023604
