@@ -14,21 +14,21 @@ wpc,synth_cells,50326
 wpc,timed_endpoints,29549
 wpc,wire_length_um,3.93917e+06
 wpc_b0,bench_msamples_per_s,547.945
-wpc_b0,cell_area_um2,918587
-wpc_b0,cells_added_share,0.0023604
-wpc_b0,cells_moved_share,0.00053952
+wpc_b0,cell_area_um2,918408
+wpc_b0,cells_added_share,0.00232758
+wpc_b0,cells_moved_share,0.000539729
 wpc_b0,core_area_um2,3.55052e+06
 wpc_b0,die_area_um2,3.63433e+06
-wpc_b0,excepted_endpoints,1678
-wpc_b0,exceptions,12
-wpc_b0,hold_slack_ns,0.054377
+wpc_b0,excepted_endpoints,12814
+wpc_b0,exceptions,11
+wpc_b0,hold_slack_ns,0.055924
 wpc_b0,max_delays_ns,57.3
 wpc_b0,period_ns,7.3
-wpc_b0,power_mw,23.6337
-wpc_b0,setup_slack_ns,0.037343
+wpc_b0,power_mw,23.6373
+wpc_b0,setup_slack_ns,0.037161
 wpc_b0,synth_cells,50326
-wpc_b0,timed_endpoints,23981
-wpc_b0,wire_length_um,3.94327e+06
+wpc_b0,timed_endpoints,29549
+wpc_b0,wire_length_um,3.94256e+06
 wpc_b1,bench_msamples_per_s,547.945
 wpc_b1,cell_area_um2,918587
 wpc_b1,cells_added_share,0
