@@ -227,15 +227,37 @@ every clock gate. ``test_mode`` must be static during test. It bypasses the
 reset synchronizers so that the tester controls the resets. In function both
 are held at 0, as the ``func`` SDC holds them. The ``shift`` SDC holds
 ``test_mode`` at 1 and leaves ``scan_en`` free, with the scan inputs' budget on
-both clocks, so its tree is timed at 40 ns to the scan enable of all 5,480 scan
-flops and 88 clock gates, for shift and capture edges alike.
+both clocks, so its tree is timed at 40 ns to the scan enable of every scan
+flop and clock gate (5,480 and 88 in A0, B0 and B1, 5,505 and 93 in D0), for
+shift and capture edges alike. In test mode ``rst_n`` and ``reg_rst_n`` reach
+every flop of their clocks directly, so the tester changes a reset only while
+both clocks are stopped.
 
 Against a ``clk`` edge at the block's pin, ``scan_en`` may change in the window
 below (``scan_enable_slow.rpt`` and ``scan_enable_fast.rpt`` among the views,
-written by ``flow/scan_enable.tcl``). The earliest time is set by hold at the
-nearest flops and the latest by setup at a lane's clock gate.
+written by ``flow/scan_enable.tcl``, run 31). The earliest time is set by hold
+at the flops nearest the pin and the latest by setup at a lane's clock gate.
+The free ``scan_en``, the window and the reports come after release 1.3, whose
+``shift`` SDC still holds ``scan_en`` at 1, and go into the next release.
 
-WINDOW_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - window at slow
+     - window at fast
+   * - A0
+     - 0.74 to 32.28 ns
+     - 0.53 to 35.81 ns
+   * - B0
+     - 0.77 to 31.83 ns
+     - 0.56 to 35.71 ns
+   * - B1
+     - 0.77 to 31.83 ns
+     - 0.56 to 35.70 ns
+   * - D0
+     - 0.59 to 31.69 ns
+     - 0.44 to 35.67 ns
 
 Revisions
 ---------

@@ -547,8 +547,10 @@ every repair leaves them alone (``dont_touch``). A spare flop has ``D`` tied
 low and ``RESET_B`` tied high; it has no ``dont_touch``, because the tree
 builder must connect its clock pin. Every spare flop hangs on the ungated
 ``clk``, so it loads in every cycle, as the configuration registers do.
-The spares stage connects the supplies of every cell that it makes. The grid,
-spares, place and fill stages stop when a supply pin of any cell is on no net.
+Every stage from the grid on connects the supplies of the cells that it makes,
+spares and ``dont_touch`` cells included. Each stage of A0 and D0 that makes
+cells, and CI's stitch stage, stops when a supply pin of any cell is on no
+net.
 
 Each group holds what a small fix needs: a register with its load select, the
 gates to decode and combine a few existing nets, the inverters that change a

@@ -278,3 +278,21 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout, extra rules included)
      - 905,255
      - :doc:`run29_d0_record`
+   * - 30
+     - f35a399 (release 1.3), clean clone, empty build folder
+     - make signoff --release NUM=8: SIGNOFF PASS for A0, B0, B1 and D0 under the release bars, each equal to its row (runs 26 and 29); every own check and view passed; 3:37:15 on a shared machine
+     - A0 +0.014, B0 +0.037, B1 +0.036, D0 +0.002 (sign-off)
+     - A0 +0.057, B0 +0.054, B1 +0.054, D0 +0.048 (sign-off, fast)
+     - 0
+     - 0 (router), clean (KLayout, main deck)
+     - 917,526; B0 and B1 918,587; D0 905,255
+     - :doc:`run30_release`
+   * - 31
+     - a2f411e, supplies connected where cells are made, scan_en free in shift
+     - make signoff --record NUM=8 in the development build: first attempt FAIL on crossings in shift (resets through the test bypass) and stopped; then SIGNOFF PASS for A0, B0 and D0 with their rows written; B1 built, its own checks and views passed, its sign-off not finished at landing
+     - A0 +0.010, B0 +0.037, D0 +0.012 (sign-off)
+     - A0 +0.057, B0 +0.056, D0 +0.050 (sign-off, fast)
+     - 0
+     - 0 (router), clean (KLayout, extra rules included)
+     - 917,508; B0 918,408; D0 905,291
+     - :doc:`run31_record`

@@ -20,48 +20,55 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.2 is commit 352be7d** (run 27, `make signoff
-SIGNOFF_FLAGS=--release NUM=8` from a clean checkout with the lock beside it,
-in 2:07:34 at 8 threads): SIGNOFF PASS for `wpc` (A0), `wpc_b0` (B0) and
-`wpc_b1` (B1), each compared with its row of `runs/signoff.csv` from run 26,
-every own check and the views of the three revisions passed
-(runs/run27_release.rst). A0 carries 616 spare cells (0.9% of the
-standard-cell area) and an ID revision byte held on tie cells, so that a
-later stepping can be a metal-only fix, and B1 is that fix on B0: coefficient
-freeze (`STEP[16]`) and revision 0x02, made on 32 spare cells without a
-base-layer change (doc/plan.rst, Spare cells and metal fixes; doc/eco.rst, B1
-metal fix; doc/interface.rst, Revisions). Nothing is listed in
-`signoff/pending`. Release 1.1 is commit cf6df2d (run 22) and release 1.0
-commit b328bdf (run 13); both stay buildable from their commits.
+**Release 1.3 is commit f35a399** (run 30, `make signoff
+SIGNOFF_FLAGS=--release NUM=8` from a clean checkout with the lock beside it):
+SIGNOFF PASS for `wpc` (A0), `wpc_b0` (B0), `wpc_b1` (B1) and `wpc_d0` (D0),
+each compared with its row of `runs/signoff.csv`, with every own check and the
+views of all four (runs/run30_release.rst). A0, B0 and B1 were rebuilt to run
+26's final databases (same MD5 sums), and D0 to run 29's sign-off figures.
+A0 carries 616 spare cells (0.9% of the standard-cell area) and an ID revision
+byte held on tie cells, so that a later stepping can be a metal-only fix, and
+B1 is that fix on B0: coefficient freeze (`STEP[16]`) and revision 0x02, made
+on 32 spare cells without a base-layer change (doc/plan.rst, Spare cells and
+metal fixes; doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). D0 is
+A0's netlist in a core of 1753.92 um square for a second SoC, with the
+readback on the south edge and the register port and clock on the west edge,
+closed at B0's margins (doc/plan.rst, Derivative D0). Nothing is listed in
+`signoff/pending`. Releases 1.2 (352be7d, run 27), 1.1 (cf6df2d, run 22) and
+1.0 (b328bdf, run 13) stay buildable from their commits.
 
-**D0**, the engine in a square outline for a second SoC, is built and signed
-off in the development build folder (doc/plan.rst, Derivative D0; run 29):
-`make signoff-d0 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `wpc_d0`
-(29 checks) with every own check and its views, and wrote its row of
-`runs/signoff.csv` (fe13088). It is A0's netlist in a core of 1753.92 um
-square, with the readback on the south edge, the register port and the clock
-on the west edge, closed at B0's margins. Release 1.3, the run that signs off
-A0, B0, B1 and D0 from one clean checkout with `make signoff
-SIGNOFF_FLAGS=--release`, has not been made yet; the shared stage scripts
-changed for D0 rebuild A0's stage databases through the tree stage, and its
-fill, with release 1.2's MD5 sums (runs/run28_d0_floorplan.rst,
-runs/run29_d0_record.rst).
+**Since release 1.3**, main connects the supplies of every cell in the stage
+that makes it and stops the flow, CI's stitch stage included, on a supply pin
+on no net; and the shift constraints leave `scan_en` free, so that its tree is
+timed at 40 ns to every scan enable pin at slow and fast (runs/run31_record.rst).
+Run 31 built and signed off all four with these changes in the development
+build folder (`make signoff SIGNOFF_FLAGS=--record`, second table below) and
+wrote their rows of `runs/signoff.csv`. The release of these changes (1.4),
+from a clean checkout, has not been made.
 
 Open:
 
-* Release 1.3 is not made: D0's sign-off is a record run on the
-  development build, not a build from a clean checkout. A clean clone rebuilt
-  A0's final database with release 1.2's MD5 sum and D0's databases up to the
-  closing round equal to run 29's; B0, B1 and D0's trim rounds were not
-  rebuilt there (runs/run29_d0_record.rst, Repeatability). D0 took 7,064 s to GDS
-  at 6 threads and its sign-off about 28 minutes (run 29).
-* D0's setup slack is +0.002 ns at sign-off, after a second trim round
-  (the first left -0.030 ns on three endpoints).
+* Release 1.4 is not made: run 31 is a record run on the development build.
+* B1's sign-off in run 31 had not finished when this landed. Its build, own
+  checks (B1 report, clock, scan, hold cells, TopMetal2) and views passed, and
+  its row of `runs/signoff.csv` is still release 1.3's.
+* D0's setup slack is +0.002 ns in release 1.3 (run 29's figures) and
+  +0.012 ns in run 31, after a second trim round.
 * Sign-off's mutant check passes (87% of 30, 95% of 20) with the same five
-  survivors in A0's release-1.2 run and in D0's: `in_gate` and
+  survivors in every revision: `in_gate` and
   `u_cdc.u_sync_request.first_stage` never reset, a lane's statistics reset
   synchronizer stuck at 1, lane 2's gate enable stuck at 1, and
   `update_acc` never reset. No test has been written yet that kills them.
+* `u_reset.released_late`, the copy of the `clk` reset that clears the macro
+  write enables and gate enables, is a single flop that samples `released`,
+  which falls asynchronously with `rst_n`. A `rst_n` assertion inside its
+  setup window can leave it metastable for a cycle while it drives those
+  enables. It is unchanged and untested.
+* With `scan_en` timed against both clocks in the shift mode, its paths to the
+  other clock's flops take the interface constraints' crossing bound, so
+  sign-off's excepted endpoints rise from about 1,700 to about 12,800 (run 31).
+  The Liberty models are written from the functional constraints, with
+  `scan_en` at 0; the views give its window in `scan_enable_*.rpt`.
 * B1 changes nine masks, Metal1 to Metal5 and Via1 to Via4, and keeps
   TopVia1, TopMetal1, TopVia2 and TopMetal2 (`scripts/b1_report.py`). B1 is
   routed the plain way, which may move neighbouring wires on any layer up to
@@ -71,18 +78,18 @@ Open:
   `base_layers` item finds 0 changes: they are the 7 tie cells whose only net
   the change took away, which stand in sign-off's own B1 netlist with no
   connection and are drawn where B0 has them (run 26).
-* The RTL check's compare points that rest on random cycles (422 of 20,176
-  in runs 16 to 22, 428 in runs 24 to 27) stay open (run 15): they are the
-  Booth-encoded products and the sums behind them, and dropping Booth would
+* The RTL check's compare points that rest on random cycles (428 of 20,176
+  in A0 in runs 24 to 30, 429 in D0 in run 31) stay open (run 15): they are
+  the Booth-encoded products and the sums behind them, and dropping Booth would
   cost 58,000 um2. Equivalence of the final netlists with the synthesized
-  one is a full proof in A0, B0 and B1.
+  one is a full proof in every revision.
 * Under `--release`, sign-off's DRC check runs the kit's main deck without
-  its extra rules for a block of this size; runs 19 and 21 ran them on
-  release 1.1's databases, and run 26 on A0, B0 and B1, all clean.
+  its extra rules for a block of this size; runs 26, 29 and 31 ran them clean
+  on the record databases.
 
-| target | limit | A0 release 1.2, 352be7d, run 27 | B0 release 1.2, run 27 | B1 release 1.2, run 27 | D0, fe13088, run 29 (record, not a release) |
+| target | limit | A0 release 1.3, f35a399, run 30 | B0 release 1.3, run 30 | B1 release 1.3, run 30 | D0 release 1.3, run 30 |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (release bars, 30 checks) | PASS (release bars, 31 checks) | PASS (release bars, 31 checks) | PASS (29 checks; release bars not yet applied) |
+| sign-off | SIGNOFF PASS | PASS (release bars, 30 checks) | PASS (release bars, 31 checks) | PASS (release bars, 31 checks) | PASS (release bars, 30 checks) |
 | standard-cell area | <= 920,000 um2 | 917,526 um2, 8,622 of it spares | 918,587 um2 | 918,587 um2 (B0's cells) | 905,255 um2, 13,521 of it spares |
 | power on the workload, typical | <= 28.5 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares (run 24) | 23.63 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network | 23.33 mW, 8.03 in the clock network |
 | setup WNS, slow, 220 ps uncertainty | >= 0 | +0.014 ns | +0.037 ns | +0.036 ns | +0.002 ns |
@@ -99,14 +106,28 @@ Open:
 | spares | about 1% of the cell area; D0: a spare of each type within 300 um of every logic cell | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | unchanged (own report) | 32 used, 584 free (own report) | 966 cells, 13,521 um2 (1.5%), within 223 um of every logic cell |
 | core outline | D0: 3,062,000 to 3,092,000 um2, aspect 0.995 to 1.005 | 2307.84 x 1538.46 um | same | same | 1753.92 x 1753.92 um, 3,076,235 um2 |
 
-Release 1.2's figures are those of run 26 (`make signoff
-SIGNOFF_FLAGS=--record`), whose final databases run 27 rebuilt with the same
-MD5 sums; they come from the sign-off of each revision and the own checks
-(clock check, hold cells, ECO and B1 reports). Release 1.1's are in
-runs/run22_release.rst. The spares' power is run 24's, on the same A0
-database. D0's figures are those of run 29 (`make signoff-d0
-SIGNOFF_FLAGS=--record` in the development build folder), from its sign-off
-and own checks.
+Release 1.3's figures are those of run 26 for A0, B0 and B1 (`make signoff
+SIGNOFF_FLAGS=--record`), whose final databases runs 27 and 30 rebuilt with
+the same MD5 sums, and of run 29 for D0 (`make signoff-d0
+SIGNOFF_FLAGS=--record`), whose sign-off figures run 30 gave again; they come
+from the sign-off of each revision and the own checks (clock check, hold
+cells, ECO and B1 reports). Release 1.1's are in runs/run22_release.rst. The
+spares' power is run 24's, on the same A0 database.
+
+Main after release 1.3, run 31 (`make signoff SIGNOFF_FLAGS=--record NUM=8`
+on a2f411e in the development build folder; runs/run31_record.rst):
+
+| target | limit | A0, run 31 | B0, run 31 | B1, run 31 | D0, run 31 |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS (29 checks, record written) | PASS (30 checks, record written) | not finished at landing (see Open) | PASS (29 checks, record written) |
+| setup WNS, slow | >= 0 | +0.010 ns | +0.037 ns |  | +0.012 ns |
+| hold WNS, fast | >= 0 | +0.057 ns | +0.056 ns |  | +0.050 ns |
+| standard-cell area | <= 920,000 um2 | 917,508 um2 | 918,408 um2, 0.23% of cells added |  | 905,291 um2 |
+| power on the workload, typical | <= 28.5 mW | 23.64 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network |  | 23.34 mW, 8.03 in the clock network |
+| shift mode, setup and hold from `scan_en` included | >= 0 | +30.91 ns, +0.057 ns | +30.47 ns, +0.056 ns |  | +30.59 ns, +0.050 ns |
+| window for `scan_en` after a `clk` edge at the pin, slow / fast | | 0.74 to 32.28 / 0.53 to 35.81 ns | 0.77 to 31.83 / 0.56 to 35.71 ns | 0.77 to 31.83 / 0.56 to 35.70 ns | 0.59 to 31.69 / 0.44 to 35.67 ns |
+| supply pins on no net | none, checked from the grid stage on | none at every stage | none (trim rounds and sign-off) | none (sign-off) | none at every stage |
+| IR drop, clock skew (sign-off) | <= 3%, <= 0.7 ns | 0.11%, 0.414 ns | 0.11%, 0.413 ns |  | 0.08%, 0.494 ns |
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
 die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
@@ -130,7 +151,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make b1-src`, `make b1`, `make signoff-b1` | B1's patched sources in `build/b1/src`, B1 on the B0 database with its synthesized netlist, and its sign-off with B1's report of spares, nets and masks (`make b1-report`) |
 | `make d0`, `make signoff-d0` | D0, the square derivative, built in `build/wpc_d0/` at `D0_NUM` threads (default 6), and its sign-off with its own checks and views |
 | `make views` | the hand-off views of the three revisions in `build/views/`; `make views-d0` those of D0 |
-| `make check-supplies`, `make check-supplies-bad` | every supply pin of `CHECK_STAGE`'s database on a net, and the same check on that database with one spare gate disconnected, which must fail (the grid, spares, stitch, place and fill stages make the check too) |
+| `make check-supplies`, `make check-supplies-bad` | every supply pin of `CHECK_STAGE`'s database on a net, and the same check on that database with one spare gate disconnected, which must fail (each stage of A0 and D0 that makes cells makes the check too) |
 | `make cases` | regenerates the bench cases from the reference model |
 | `openroad -python scripts/area_by_class.py --db DB` | standard-cell area of a database by the step that placed each cell (ties, electrical and setup repair, clock network, hold cells, diodes, spares) |
 
