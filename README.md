@@ -41,9 +41,9 @@ closed at B0's margins (doc/plan.rst, Derivative D0). Nothing is listed in
 that makes it and stops the flow, CI's stitch stage included, on a supply pin
 on no net; and the shift constraints leave `scan_en` free, so that its tree is
 timed at 40 ns to every scan enable pin at slow and fast (runs/run31_record.rst).
-Run 31 built and signed off all four with these changes in the development
-build folder (`make signoff SIGNOFF_FLAGS=--record`, second table below) and
-wrote their rows of `runs/signoff.csv`. The release of these changes (1.4),
+Run 31 built all four with these changes in the development build folder
+(`make signoff SIGNOFF_FLAGS=--record`, second table below), signed off A0,
+B0 and D0 and wrote their rows of `runs/signoff.csv`. The release of these changes (1.4),
 from a clean checkout, has not been made.
 
 Open:
