@@ -101,42 +101,42 @@ Sign-off figures, release 1.3 (runs 26 and 29) against run 31:
    * - verdict
      - PASS, PASS
      - PASS, PASS
-     - PASS, not finished
+     - PASS, PASS
      - PASS, PASS
    * - setup WNS, slow (ns)
      - +0.014, +0.010
      - +0.037, +0.037
-     - +0.036, 
+     - +0.036, +0.035
      - +0.002, +0.012
    * - hold WNS, fast (ns)
      - +0.057, +0.057
      - +0.054, +0.056
-     - +0.054, 
+     - +0.054, +0.056
      - +0.048, +0.050
    * - standard-cell area (um2)
      - 917,526, 917,508
      - 918,587, 918,408
-     - 918,587, 
+     - 918,587, 918,408
      - 905,255, 905,291
    * - power, typical (mW)
      - 23.64, 23.64
      - 23.63, 23.64
-     - 23.64, 
+     - 23.64, 23.65
      - 23.33, 23.34
    * - timed endpoints
      - 23,981, 29,549
      - 23,981, 29,549
-     - 23,985, 
+     - 23,985, 29,553
      - 24,040, 29,638
    * - exceptions, excepted endpoints
      - 12 and 1,678, 11 and 12,814
      - 12 and 1,678, 11 and 12,814
-     - 12 and 1,684, 
+     - 12 and 1,684, 11 and 12,820
      - 12 and 1,676, 11 and 12,872
 
-Shift mode in run 31: setup WNS at slow +30.91 ns (A0), +30.47 ns (B0) and
-+30.59 ns (D0); hold is bound by the functional paths, as in the functional
-mode. ``scan_en`` reaches 5,568 endpoints in A0, B0 and B1 (5,480 scan flops
+Shift mode in run 31: setup WNS at slow +30.91 ns (A0), +30.47 ns (B0),
++30.46 ns (B1) and +30.59 ns (D0); hold is bound by the functional paths, as in
+the functional mode. ``scan_en`` reaches 5,568 endpoints in A0, B0 and B1 (5,480 scan flops
 and 88 clock gates) and 5,598 in D0 (5,505 and 93), which are all the SCE pins
 of each database. The window at the pin, slow / fast: A0 0.74 to 32.28 /
 0.53 to 35.81 ns, B0 and B1 0.77 to 31.83 / 0.56 to 35.71 ns, D0 0.59 to 31.69
@@ -152,6 +152,4 @@ Not run
 -------
 
 Release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-with these changes, has not been made. B1's sign-off had not finished when
-this record landed; its build, own checks and views passed, and its row of
-``runs/signoff.csv`` is still release 1.3's.
+with these changes, has not been made.

@@ -289,10 +289,10 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - :doc:`run30_release`
    * - 31
      - a2f411e, supplies connected where cells are made, scan_en free in shift
-     - make signoff --record NUM=8 in the development build: first attempt FAIL on crossings in shift (resets through the test bypass) and stopped; then SIGNOFF PASS for A0, B0 and D0 with their rows written; B1 built, its own checks and views passed, its sign-off not finished at landing
-     - A0 +0.010, B0 +0.037, D0 +0.012 (sign-off)
-     - A0 +0.057, B0 +0.056, D0 +0.050 (sign-off, fast)
+     - make signoff --record NUM=8 in the development build: first attempt FAIL on crossings in shift (resets through the test bypass) and stopped; then SIGNOFF PASS for A0, B0, B1 and D0 with their rows written, every own check and view passed
+     - A0 +0.010, B0 +0.037, B1 +0.035, D0 +0.012 (sign-off)
+     - A0 +0.057, B0 +0.056, B1 +0.056, D0 +0.050 (sign-off, fast)
      - 0
      - 0 (router), clean (KLayout, extra rules included)
-     - 917,508; B0 918,408; D0 905,291
+     - 917,508; B0 and B1 918,408; D0 905,291
      - :doc:`run31_record`

@@ -30,21 +30,21 @@ wpc_b0,synth_cells,50326
 wpc_b0,timed_endpoints,29549
 wpc_b0,wire_length_um,3.94256e+06
 wpc_b1,bench_msamples_per_s,547.945
-wpc_b1,cell_area_um2,918587
+wpc_b1,cell_area_um2,918408
 wpc_b1,cells_added_share,0
 wpc_b1,cells_moved_share,0
 wpc_b1,core_area_um2,3.55052e+06
 wpc_b1,die_area_um2,3.63433e+06
-wpc_b1,excepted_endpoints,1684
-wpc_b1,exceptions,12
-wpc_b1,hold_slack_ns,0.054376
+wpc_b1,excepted_endpoints,12820
+wpc_b1,exceptions,11
+wpc_b1,hold_slack_ns,0.055924
 wpc_b1,max_delays_ns,57.3
 wpc_b1,period_ns,7.3
-wpc_b1,power_mw,23.6427
-wpc_b1,setup_slack_ns,0.035758
+wpc_b1,power_mw,23.6465
+wpc_b1,setup_slack_ns,0.035373
 wpc_b1,synth_cells,49895
-wpc_b1,timed_endpoints,23985
-wpc_b1,wire_length_um,3.9535e+06
+wpc_b1,timed_endpoints,29553
+wpc_b1,wire_length_um,3.95281e+06
 wpc_d0,bench_msamples_per_s,547.945
 wpc_d0,cell_area_um2,905291
 wpc_d0,core_area_um2,3.07624e+06

@@ -41,17 +41,14 @@ closed at B0's margins (doc/plan.rst, Derivative D0). Nothing is listed in
 that makes it and stops the flow, CI's stitch stage included, on a supply pin
 on no net; and the shift constraints leave `scan_en` free, so that its tree is
 timed at 40 ns to every scan enable pin at slow and fast (runs/run31_record.rst).
-Run 31 built all four with these changes in the development build folder
-(`make signoff SIGNOFF_FLAGS=--record`, second table below), signed off A0,
-B0 and D0 and wrote their rows of `runs/signoff.csv`. The release of these changes (1.4),
+Run 31 built and signed off all four with these changes in the development
+build folder (`make signoff SIGNOFF_FLAGS=--record`, second table below) and
+wrote their rows of `runs/signoff.csv`. The release of these changes (1.4),
 from a clean checkout, has not been made.
 
 Open:
 
 * Release 1.4 is not made: run 31 is a record run on the development build.
-* B1's sign-off in run 31 had not finished when this landed. Its build, own
-  checks (B1 report, clock, scan, hold cells, TopMetal2) and views passed, and
-  its row of `runs/signoff.csv` is still release 1.3's.
 * D0's setup slack is +0.002 ns in release 1.3 (run 29's figures) and
   +0.012 ns in run 31, after a second trim round.
 * Sign-off's mutant check passes (87% of 30, 95% of 20) with the same five
@@ -119,15 +116,15 @@ on a2f411e in the development build folder; runs/run31_record.rst):
 
 | target | limit | A0, run 31 | B0, run 31 | B1, run 31 | D0, run 31 |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (29 checks, record written) | PASS (30 checks, record written) | not finished at landing (see Open) | PASS (29 checks, record written) |
-| setup WNS, slow | >= 0 | +0.010 ns | +0.037 ns |  | +0.012 ns |
-| hold WNS, fast | >= 0 | +0.057 ns | +0.056 ns |  | +0.050 ns |
-| standard-cell area | <= 920,000 um2 | 917,508 um2 | 918,408 um2, 0.23% of cells added |  | 905,291 um2 |
-| power on the workload, typical | <= 28.5 mW | 23.64 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network |  | 23.34 mW, 8.03 in the clock network |
-| shift mode, setup and hold from `scan_en` included | >= 0 | +30.91 ns, +0.057 ns | +30.47 ns, +0.056 ns |  | +30.59 ns, +0.050 ns |
+| sign-off | SIGNOFF PASS | PASS (29 checks, record written) | PASS (30 checks, record written) | PASS (30 checks, record written) | PASS (29 checks, record written) |
+| setup WNS, slow | >= 0 | +0.010 ns | +0.037 ns | +0.035 ns | +0.012 ns |
+| hold WNS, fast | >= 0 | +0.057 ns | +0.056 ns | +0.056 ns | +0.050 ns |
+| standard-cell area | <= 920,000 um2 | 917,508 um2 | 918,408 um2, 0.23% of cells added | 918,408 um2 (B0's cells), none added or moved | 905,291 um2 |
+| power on the workload, typical | <= 28.5 mW | 23.64 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network | 23.65 mW, 7.81 in the clock network | 23.34 mW, 8.03 in the clock network |
+| shift mode, setup and hold from `scan_en` included | >= 0 | +30.91 ns, +0.057 ns | +30.47 ns, +0.056 ns | +30.46 ns, +0.056 ns | +30.59 ns, +0.050 ns |
 | window for `scan_en` after a `clk` edge at the pin, slow / fast | | 0.74 to 32.28 / 0.53 to 35.81 ns | 0.77 to 31.83 / 0.56 to 35.71 ns | 0.77 to 31.83 / 0.56 to 35.70 ns | 0.59 to 31.69 / 0.44 to 35.67 ns |
 | supply pins on no net | none, checked from the grid stage on | none at every stage | none (trim rounds and sign-off) | none (sign-off) | none at every stage |
-| IR drop, clock skew (sign-off) | <= 3%, <= 0.7 ns | 0.11%, 0.414 ns | 0.11%, 0.413 ns |  | 0.08%, 0.494 ns |
+| IR drop, clock skew (sign-off) | <= 3%, <= 0.7 ns | 0.11%, 0.414 ns | 0.11%, 0.413 ns | 0.11%, 0.411 ns | 0.08%, 0.494 ns |
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
 die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
