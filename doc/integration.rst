@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The WPC engine (``wpc``) is delivered as a hardened block in revisions A0,
-B0 and B1 (release 1.3, commit f35a399), and D0 is the same netlist in the
+B0 and B1 (release 1.4, commit 1fd96ae), and D0 is the same netlist in the
 square outline of a second SoC (Derivative D0 below). A0 is built to the base limits of the
 specification. B0 is the same netlist after an ECO on the routed A0 database,
 with 60 ps of hold margin and a core transition limit of 0.9 ns. B1 is a
@@ -235,10 +235,9 @@ both clocks are stopped.
 
 Against a ``clk`` edge at the block's pin, ``scan_en`` may change in the window
 below (``scan_enable_slow.rpt`` and ``scan_enable_fast.rpt`` among the views,
-written by ``flow/scan_enable.tcl``, run 31). The earliest time is set by hold
-at the flops nearest the pin and the latest by setup at a lane's clock gate.
-The free ``scan_en``, the window and the reports come after release 1.3, whose
-``shift`` SDC still holds ``scan_en`` at 1, and go into the next release.
+written by ``flow/scan_enable.tcl``; release 1.4, runs 31 and 32). The
+earliest time is set by hold at the flops nearest the pin and the latest by
+setup at a lane's clock gate. The times are rounded inwards.
 
 .. list-table::
    :header-rows: 1
@@ -270,29 +269,29 @@ Revisions
      - B0
      - B1
    * - sign-off
-     - SIGNOFF PASS under the release bars (run 30, release 1.3)
-     - SIGNOFF PASS under the release bars (run 30, release 1.3)
-     - SIGNOFF PASS under the release bars (run 30, release 1.3)
+     - SIGNOFF PASS under the release bars (run 32, release 1.4)
+     - SIGNOFF PASS under the release bars (run 32, release 1.4)
+     - SIGNOFF PASS under the release bars (run 32, release 1.4)
    * - hold uncertainty, core transition
      - 40 ps, 1.2 ns
      - 60 ps, 0.9 ns
      - 60 ps, 0.9 ns
    * - setup and hold slack at the block's limits
-     - +0.014 ns slow, +0.057 ns fast (sign-off)
-     - +0.037 ns slow, +0.054 ns fast (sign-off)
-     - +0.036 ns slow, +0.054 ns fast (sign-off)
+     - +0.010 ns slow, +0.057 ns fast (sign-off)
+     - +0.037 ns slow, +0.056 ns fast (sign-off)
+     - +0.035 ns slow, +0.056 ns fast (sign-off)
    * - static IR drop inside the block
      - 0.11% of 1.2 V, every TopMetal1 strap held at the supply
      - same grid, 0.11%
      - same grid, 0.11%
    * - power on the bench workload, typical
      - 23.64 mW (sign-off); 7.80 mW of it in the clock network
-     - 23.63 mW (sign-off)
      - 23.64 mW (sign-off)
+     - 23.65 mW (sign-off)
    * - clock network mean latency at slow (sign-off)
      - 2.159 ns
-     - 2.167 ns
-     - 2.166 ns
+     - 2.165 ns
+     - 2.165 ns
    * - ``ID[15:8]``, ``STEP[16]``
      - 0x01, reads 0
      - 0x01, reads 0
@@ -302,9 +301,16 @@ The IR drop is the block's own share, with sign-off's default sources (every
 TopMetal1 strap at the supply); the SoC's grid adds its drop on top. Pins, their sides and layers,
 the supply straps and the macros are the same in the three revisions.
 
-The table gives release 1.3 (f35a399), whose views are the delivered ones;
-the figures are those of run 26, whose final databases runs 27 (release 1.2)
-and 30 (release 1.3) rebuilt with the same MD5 sums. Against release 1.1 (cf6df2d, run 22: setup +0.005 ns and
+The table gives release 1.4 (1fd96ae), whose views are the delivered ones;
+the figures are those of run 31, whose final databases run 32 (release 1.4)
+rebuilt with the same MD5 sums. Against release 1.3 (f35a399, run 30: setup
++0.014 ns and hold +0.057 ns for A0, +0.037 ns and +0.054 ns for B0 and
++0.036 ns and +0.054 ns for B1) it keeps the outline, pins, supply pins,
+macros and spare cells, and the clock network's mean latency within 2 ps; its
+repair and routing differ slightly (A0: 18 um2 less cell area, 3 more antenna
+diodes). Its ``shift`` SDC leaves ``scan_en`` free, and
+its views add ``scan_enable_slow.rpt`` and ``scan_enable_fast.rpt`` (Scan
+above). Against release 1.1 (cf6df2d, run 22: setup +0.005 ns and
 hold +0.043 ns for A0, +0.031 ns and +0.060 ns for B0, 0.09% of IR drop,
 22.79 and 22.81 mW) it keeps the outline, pins, supply pins and macros and
 changes the cells inside: the spare cells and the revision tie cells are new,
@@ -360,7 +366,7 @@ port budgets, clocks, resets, scan and supply above apply to D0 unchanged. The
 readback channel's launch flops are balanced against D0's own mean insertion
 delay of ``clk``, which its timing models carry.
 
-D0's clock tree, on its routed extraction (run 29): the mean insertion
+D0's clock tree, on its routed extraction (runs 29, 31 and 32 alike): the mean insertion
 delays are sign-off's, the latest sink and the spread the project's clock
 check.
 
@@ -388,7 +394,8 @@ check.
      - 0.66 ns
      - 0.44 ns
 
-D0 gave SIGNOFF PASS in run 29 with setup +0.002 ns at slow, hold +0.048 ns
-at fast, 0.08% of IR drop and 23.33 mW on the workload. Run 30 rebuilt it from
-a clean checkout beside the revisions and passed under the release bars with
-the same figures, so D0's views are part of release 1.3.
+D0 gave SIGNOFF PASS in run 31 with setup +0.012 ns at slow, hold +0.050 ns
+at fast, 0.08% of IR drop and 23.34 mW on the workload. Run 32 rebuilt it from
+a clean checkout beside the revisions to the same final database and passed
+under the release bars, so D0's views are part of release 1.4. Its release
+1.3 figures (run 29) were +0.002 ns and +0.048 ns.

@@ -922,3 +922,19 @@ Release 1.3 is commit f35a399. Run 30: ``make signoff SIGNOFF_FLAGS=--release
 NUM=8`` from a clean checkout gave SIGNOFF PASS for A0, B0, B1 and D0, with
 every own check and the views of all four. The final databases of A0, B0 and
 B1 have run 26's MD5 sums, and D0's sign-off figures equal run 29's.
+
+Release 1.4 connects the supplies of every cell in the stage that makes it
+and stops each stage that makes cells, CI's stitch stage included, on a
+supply pin on no net; and its shift constraints leave ``scan_en`` free, so
+that sign-off times the enable tree at 40 ns to every scan enable pin, with
+the window given in the views (the integration notes, Scan). Run 31 built
+and signed off the four revisions with these changes and wrote their rows of
+``runs/signoff.csv``.
+
+Release 1.4 is commit 1fd96ae. Run 32: ``make signoff SIGNOFF_FLAGS=--release
+NUM=8`` from a clean checkout gave SIGNOFF PASS for A0, B0, B1 and D0, with
+every own check and the views of all four, in 2:04:10. The final databases of
+all four have run 31's MD5 sums. A0: setup +0.010 ns, hold +0.057 ns,
+917,508 um2, 23.64 mW; B0: +0.037 ns, +0.056 ns, 918,408 um2, 23.64 mW;
+B1: +0.035 ns, +0.056 ns, 23.65 mW, none added or moved; D0: +0.012 ns,
++0.050 ns, 905,291 um2, 23.34 mW.

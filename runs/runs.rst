@@ -296,3 +296,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout, extra rules included)
      - 917,508; B0 and B1 918,408; D0 905,291
      - :doc:`run31_record`
+   * - 32
+     - 1fd96ae (release 1.4), clean clone, empty build folder
+     - make signoff --release NUM=8: SIGNOFF PASS for A0, B0, B1 and D0 under the release bars, each equal to its row (run 31); every own check and view passed; all four final databases with run 31's MD5 sums; 2:04:10
+     - A0 +0.010, B0 +0.037, B1 +0.035, D0 +0.012 (sign-off)
+     - A0 +0.057, B0 +0.056, B1 +0.056, D0 +0.050 (sign-off, fast)
+     - 0
+     - 0 (router), clean (KLayout, main deck)
+     - 917,508; B0 and B1 918,408; D0 905,291
+     - :doc:`run32_release`

@@ -8,9 +8,9 @@ per bit pattern. It is one flat block in IHP SG13G2 with twelve two-port
 256x32 SRAMs, at 137 MHz (7.30 ns) at the slow corner, about 50,000 synthesized cells at
 DERIV_TAPS 3.
 
-![routed A0 block: macros grey, band A blue, band B orange, spare cells black](runs/final.png)
+![routed A0 block of run 32 (release 1.4): macros grey, band A blue, band B orange, other cells green, spare cells black](runs/final.png)
 
-![routed D0 block, the square derivative: macros grey, lanes 0 and 1 blue (south), lanes 2 and 3 orange (north), spare cells black](runs/d0_final.png)
+![routed D0 block of run 32 (release 1.4), the square derivative: macros grey, lanes 0 and 1 blue (south), lanes 2 and 3 orange (north), other cells green, spare cells black](runs/d0_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,12 +20,17 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.3 is commit f35a399** (run 30, `make signoff
+**Release 1.4 is commit 1fd96ae** (run 32, `make signoff
 SIGNOFF_FLAGS=--release NUM=8` from a clean checkout with the lock beside it):
 SIGNOFF PASS for `wpc` (A0), `wpc_b0` (B0), `wpc_b1` (B1) and `wpc_d0` (D0),
 each compared with its row of `runs/signoff.csv`, with every own check and the
-views of all four (runs/run30_release.rst). A0, B0 and B1 were rebuilt to run
-26's final databases (same MD5 sums), and D0 to run 29's sign-off figures.
+views of all four (runs/run32_release.rst). All four final databases have the
+MD5 sums of run 31's, which wrote those rows. Release 1.4 connects the
+supplies of every cell in the stage that makes it and stops the flow, CI's
+stitch stage included, on a supply pin on no net (`make check-supplies-bad`
+shows it failing); and its shift constraints leave `scan_en` free, so that
+sign-off times it at 40 ns to every scan enable pin at slow and fast, and the
+views give the window in which it may change (runs/run31_record.rst).
 A0 carries 616 spare cells (0.9% of the standard-cell area) and an ID revision
 byte held on tie cells, so that a later stepping can be a metal-only fix, and
 B1 is that fix on B0: coefficient freeze (`STEP[16]`) and revision 0x02, made
@@ -34,23 +39,12 @@ metal fixes; doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). D0 is
 A0's netlist in a core of 1753.92 um square for a second SoC, with the
 readback on the south edge and the register port and clock on the west edge,
 closed at B0's margins (doc/plan.rst, Derivative D0). Nothing is listed in
-`signoff/pending`. Releases 1.2 (352be7d, run 27), 1.1 (cf6df2d, run 22) and
-1.0 (b328bdf, run 13) stay buildable from their commits.
-
-**Since release 1.3**, main connects the supplies of every cell in the stage
-that makes it and stops the flow, CI's stitch stage included, on a supply pin
-on no net; and the shift constraints leave `scan_en` free, so that its tree is
-timed at 40 ns to every scan enable pin at slow and fast (runs/run31_record.rst).
-Run 31 built and signed off all four with these changes in the development
-build folder (`make signoff SIGNOFF_FLAGS=--record`, second table below) and
-wrote their rows of `runs/signoff.csv`. The release of these changes (1.4),
-from a clean checkout, has not been made.
+`signoff/pending`. Releases 1.3 (f35a399, run 30), 1.2 (352be7d, run 27), 1.1
+(cf6df2d, run 22) and 1.0 (b328bdf, run 13) stay buildable from their commits.
 
 Open:
 
-* Release 1.4 is not made: run 31 is a record run on the development build.
-* D0's setup slack is +0.002 ns in release 1.3 (run 29's figures) and
-  +0.012 ns in run 31, after a second trim round.
+* D0's setup slack is +0.012 ns, the smallest of the four.
 * Sign-off's mutant check passes (87% of 30, 95% of 20) with the same five
   survivors in every revision: `in_gate` and
   `u_cdc.u_sync_request.first_stage` never reset, a lane's statistics reset
@@ -63,9 +57,11 @@ Open:
   enables. It is unchanged and untested.
 * With `scan_en` timed against both clocks in the shift mode, its paths to the
   other clock's flops take the interface constraints' crossing bound, so
-  sign-off's excepted endpoints rise from about 1,700 to about 12,800 (run 31).
+  sign-off's excepted endpoints are about 12,800 (about 1,700 in release 1.3).
   The Liberty models are written from the functional constraints, with
   `scan_en` at 0; the views give its window in `scan_enable_*.rpt`.
+* Equivalence and the RTL check compare with `scan_en` and `test_mode` at 0
+  only (sign-off's notes); the scan chains are flushed by the own scan check.
 * B1 changes nine masks, Metal1 to Metal5 and Via1 to Via4, and keeps
   TopVia1, TopMetal1, TopVia2 and TopMetal2 (`scripts/b1_report.py`). B1 is
   routed the plain way, which may move neighbouring wires on any layer up to
@@ -76,55 +72,44 @@ Open:
   the change took away, which stand in sign-off's own B1 netlist with no
   connection and are drawn where B0 has them (run 26).
 * The RTL check's compare points that rest on random cycles (428 of 20,176
-  in A0 in runs 24 to 30, 429 in D0 in run 31) stay open (run 15): they are
-  the Booth-encoded products and the sums behind them, and dropping Booth would
-  cost 58,000 um2. Equivalence of the final netlists with the synthesized
-  one is a full proof in every revision.
+  in A0, 429 in D0) stay open (run 15): they are the Booth-encoded products
+  and the sums behind them, and dropping Booth would cost 58,000 um2.
+  Equivalence of the final netlists with the synthesized one is a full proof
+  in every revision.
 * Under `--release`, sign-off's DRC check runs the kit's main deck without
-  its extra rules for a block of this size; runs 26, 29 and 31 ran them clean
-  on the record databases.
+  its extra rules for a block of this size; run 31 ran them clean on the
+  same databases.
 
-| target | limit | A0 release 1.3, f35a399, run 30 | B0 release 1.3, run 30 | B1 release 1.3, run 30 | D0 release 1.3, run 30 |
+| target | limit | A0 release 1.4, 1fd96ae, run 32 | B0 release 1.4, run 32 | B1 release 1.4, run 32 | D0 release 1.4, run 32 |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS (release bars, 30 checks) | PASS (release bars, 31 checks) | PASS (release bars, 31 checks) | PASS (release bars, 30 checks) |
-| standard-cell area | <= 920,000 um2 | 917,526 um2, 8,622 of it spares | 918,587 um2 | 918,587 um2 (B0's cells) | 905,255 um2, 13,521 of it spares |
-| power on the workload, typical | <= 28.5 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares (run 24) | 23.63 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network | 23.33 mW, 8.03 in the clock network |
-| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.014 ns | +0.037 ns | +0.036 ns | +0.002 ns |
-| hold WNS, fast, 40 ps (A0) and 60 ps (B0, B1, D0) uncertainty | >= 0 | +0.057 ns | +0.054 ns | +0.054 ns | +0.048 ns |
-| max transition, core | 1.2 ns (A0), 0.9 ns (B0, B1, D0) | met, worst 1.007 ns | met, worst 0.764 ns | met, worst 0.808 ns | met, worst 0.857 ns |
-| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.464 ns (own check) | 2.473 ns (own check) | 2.471 ns (own check) | 2.437 ns (own check) |
-| clock skew, slow | <= 0.7 ns | 0.413 ns (sign-off); 0.454 ns (own check) | 0.414 ns (sign-off); 0.454 ns (own check) | 0.413 ns (sign-off); 0.453 ns (own check) | 0.497 ns (sign-off); 0.522 ns (own check) |
+| standard-cell area | <= 920,000 um2 | 917,508 um2, 8,622 of it spares | 918,408 um2 | 918,408 um2 (B0's cells) | 905,291 um2, 13,521 of it spares |
+| power on the workload, typical | <= 28.5 mW | 23.64 mW, 7.80 in the clock network, 0.26 in the spares (run 24) | 23.64 mW, 7.80 in the clock network | 23.65 mW, 7.81 in the clock network | 23.34 mW, 8.03 in the clock network |
+| setup WNS, slow, 220 ps uncertainty | >= 0 | +0.010 ns | +0.037 ns | +0.035 ns | +0.012 ns |
+| hold WNS, fast, 40 ps (A0) and 60 ps (B0, B1, D0) uncertainty | >= 0 | +0.057 ns | +0.056 ns | +0.056 ns | +0.050 ns |
+| shift mode at 40 ns, setup from `scan_en` included | >= 0 | +30.91 ns | +30.47 ns | +30.46 ns | +30.59 ns |
+| window for `scan_en` after a `clk` edge at the pin, slow / fast | | 0.74 to 32.28 / 0.53 to 35.81 ns | 0.77 to 31.83 / 0.56 to 35.71 ns | 0.77 to 31.83 / 0.56 to 35.70 ns | 0.59 to 31.69 / 0.44 to 35.67 ns |
+| max transition, core | 1.2 ns (A0), 0.9 ns (B0, B1, D0) | met, worst 1.007 ns | met, worst 0.761 ns | met, worst 0.809 ns | met, worst 0.857 ns |
+| clock insertion delay, latest sink at slow | <= 3.0 ns | 2.464 ns (own check) | 2.469 ns (own check) | 2.467 ns (own check) | 2.437 ns (own check) |
+| clock skew, slow | <= 0.7 ns | 0.414 ns (sign-off); 0.453 ns (own check) | 0.413 ns (sign-off); 0.455 ns (own check) | 0.411 ns (sign-off); 0.453 ns (own check) | 0.494 ns (sign-off); 0.518 ns (own check) |
 | hold cells | < 8% of cell area | 0.98% | 1.15% | 1.15% | 1.56% |
 | static IR drop | <= 3% per rail | 0.11% | 0.11% | 0.11% | 0.08% |
+| supply pins on no net | none | none at every stage from the grid on (own check) | none after the ECO's trim rounds (own check) | none (sign-off) | none at every stage from the grid on (own check) |
 | DRC, LVS, routing, antenna | clean | clean | clean | clean | clean |
 | equivalence | full proof | with A0's synthesized netlist | with A0's synthesized netlist | with the synthesized patched RTL | with its synthesized netlist |
 | mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% | 87%, 95% on B1's RTL | 87%, 95% |
-| cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | 201 added (0.34%), 32 moved (0.05%) (own report); 140 and 32 (sign-off); all 616 spares unchanged (own report) | 0 added, resized or moved; base layers unchanged (sign-off and own report) | |
+| cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | 177 added (0.30%), 32 moved (0.05%) (own report); 0.23% and 0.05% (sign-off); all 616 spares unchanged (own report) | 0 added, resized or moved; base layers unchanged (sign-off and own report) | |
 | spares | about 1% of the cell area; D0: a spare of each type within 300 um of every logic cell | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | unchanged (own report) | 32 used, 584 free (own report) | 966 cells, 13,521 um2 (1.5%), within 223 um of every logic cell |
 | core outline | D0: 3,062,000 to 3,092,000 um2, aspect 0.995 to 1.005 | 2307.84 x 1538.46 um | same | same | 1753.92 x 1753.92 um, 3,076,235 um2 |
 
-Release 1.3's figures are those of run 26 for A0, B0 and B1 (`make signoff
-SIGNOFF_FLAGS=--record`), whose final databases runs 27 and 30 rebuilt with
-the same MD5 sums, and of run 29 for D0 (`make signoff-d0
-SIGNOFF_FLAGS=--record`), whose sign-off figures run 30 gave again; they come
-from the sign-off of each revision and the own checks (clock check, hold
-cells, ECO and B1 reports). Release 1.1's are in runs/run22_release.rst. The
-spares' power is run 24's, on the same A0 database.
-
-Main after release 1.3, run 31 (`make signoff SIGNOFF_FLAGS=--record NUM=8`
-on a2f411e in the development build folder; runs/run31_record.rst):
-
-| target | limit | A0, run 31 | B0, run 31 | B1, run 31 | D0, run 31 |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (29 checks, record written) | PASS (30 checks, record written) | PASS (30 checks, record written) | PASS (29 checks, record written) |
-| setup WNS, slow | >= 0 | +0.010 ns | +0.037 ns | +0.035 ns | +0.012 ns |
-| hold WNS, fast | >= 0 | +0.057 ns | +0.056 ns | +0.056 ns | +0.050 ns |
-| standard-cell area | <= 920,000 um2 | 917,508 um2 | 918,408 um2, 0.23% of cells added | 918,408 um2 (B0's cells), none added or moved | 905,291 um2 |
-| power on the workload, typical | <= 28.5 mW | 23.64 mW, 7.80 in the clock network | 23.64 mW, 7.80 in the clock network | 23.65 mW, 7.81 in the clock network | 23.34 mW, 8.03 in the clock network |
-| shift mode, setup and hold from `scan_en` included | >= 0 | +30.91 ns, +0.057 ns | +30.47 ns, +0.056 ns | +30.46 ns, +0.056 ns | +30.59 ns, +0.050 ns |
-| window for `scan_en` after a `clk` edge at the pin, slow / fast | | 0.74 to 32.28 / 0.53 to 35.81 ns | 0.77 to 31.83 / 0.56 to 35.71 ns | 0.77 to 31.83 / 0.56 to 35.70 ns | 0.59 to 31.69 / 0.44 to 35.67 ns |
-| supply pins on no net | none, checked from the grid stage on | none at every stage | none (trim rounds and sign-off) | none (sign-off) | none at every stage |
-| IR drop, clock skew (sign-off) | <= 3%, <= 0.7 ns | 0.11%, 0.414 ns | 0.11%, 0.413 ns | 0.11%, 0.411 ns | 0.08%, 0.494 ns |
+Release 1.4's figures are those of run 31 (`make signoff
+SIGNOFF_FLAGS=--record` in the development build folder), whose final
+databases run 32 rebuilt from a clean checkout with the same MD5 sums; they
+come from the sign-off of each revision and the own checks (clock check, hold
+cells, supplies, ECO and B1 reports) of run 32. The `scan_en` windows are
+rounded inwards. Release 1.3's figures are in runs/run30_release.rst and
+release 1.1's in runs/run22_release.rst. The spares' power is run 24's, on
+A0's database of that run.
 
 The outline is the one declared at RTL freeze, core 2307.84 x 1538.46 um and
 die 2328.00 x 1561.14 um (3,634,334 um2); the RTL changes after freeze start
@@ -143,7 +128,7 @@ only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the landing checks: model tests, bench, coverage, mutants, the four-state check and B1's bench on its patched copy, beside the flow through global placement with the spares and scan chains (`make stitch`), the supply, floorplan and macro-reset checks and early sign-off, for A0 and then for D0 (`.ci/run` with an empty HOME) |
 | `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close` (with the antenna diodes) and `trim` are the repair rounds on the routed database's extraction, and the clock-tree stage ends with the clock check at three corners |
-| `make signoff` | the whole flow to GDS; A0's sign-off and own checks beside the B0 ECO, B0's sign-off beside the B1 ECO, B1's sign-off beside the own checks and the views of the three revisions (`make signoff-revisions`), and beside all of them D0's build, sign-off, own checks and views (`make signoff-d0`) (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; 4:12:47 for A0 and B0 in run 22, release 1.1, on an older machine; 2:07:34 for the three revisions in run 27, release 1.2) |
+| `make signoff` | the whole flow to GDS; A0's sign-off and own checks beside the B0 ECO, B0's sign-off beside the B1 ECO, B1's sign-off beside the own checks and the views of the three revisions (`make signoff-revisions`), and beside all of them D0's build, sign-off, own checks and views (`make signoff-d0`) (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; 4:12:47 for A0 and B0 in run 22, release 1.1, on an older machine; 2:07:34 for the three revisions in run 27, release 1.2; 2:04:10 for all four in run 32, release 1.4) |
 | `make b0`, `make signoff-b0` | the B0 ECO on the A0 database, and its sign-off with the ECO report |
 | `make b1-src`, `make b1`, `make signoff-b1` | B1's patched sources in `build/b1/src`, B1 on the B0 database with its synthesized netlist, and its sign-off with B1's report of spares, nets and masks (`make b1-report`) |
 | `make d0`, `make signoff-d0` | D0, the square derivative, built in `build/wpc_d0/` at `D0_NUM` threads (default 6), and its sign-off with its own checks and views |
