@@ -137,6 +137,15 @@ retrim 538 s). The B0 ECO took 1,229 s and its trim rounds 398 s and 430 s;
 B1's routing 297 s. Under ``--release`` the DRC check ran the kit's main deck
 without its extra rules; run 31 ran them clean on the same databases.
 
+CI
+--
+
+``.ci/run`` with ``env -i`` and an empty HOME on a clean clone of e2955cf
+(this record's first commit, which changes records, documents and the layout
+pictures only) passed in 6:51: 9 of 9 flow checks (A0 and D0 to the stitched
+global placement, ``check-supplies-bad`` failing as it must, early sign-off)
+and 6 of 6 function checks.
+
 Not run
 -------
 
