@@ -139,7 +139,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(PYTHON) scripts/check_clock.py --db $@ --corners slow typ fast --work $(BUILD)/checks/clock_cts | tee $(BUILD)/reports/clock_cts.rpt
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/groute.hash: $(BUILD)/cts.odb flow/groute.tcl flow/supplies.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
+$(BUILD)/groute.hash: $(BUILD)/cts.odb flow/groute.tcl flow/supplies.tcl flow/diodes.tcl flow/area.tcl $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING)
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
 	$(call run_stage,$(OPENROAD) flow/groute.tcl,groute)
@@ -154,7 +154,7 @@ route: $(BUILD)/route.odb
 # CLOSING ROUND
 # One round of antenna, electrical, setup and hold repair against the routed database's own extraction,
 # with the tree frozen, for what detailed routing changed.
-ECO_LIB := flow/eco_lib.tcl flow/views_lib.tcl flow/views_spef.tcl
+ECO_LIB := flow/eco_lib.tcl flow/views_lib.tcl flow/views_spef.tcl flow/diodes.tcl flow/area.tcl
 $(BUILD)/close.hash: $(BUILD)/route.odb flow/close.tcl flow/repair_lib.tcl flow/supplies.tcl $(ECO_LIB) $(ROUTING) $(FLOW_LIB) $(SDC) FORCE
 	$(call stamp,ROUTING|CLOSING)
 $(BUILD)/close.odb: $(BUILD)/close.hash
@@ -226,7 +226,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM)
 
 .PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad check-clock check-clock-bad \
-	check-hold check-hold-bad check-tm2 check-tm2-bad check-macro-resets check-macro-resets-bad check-supplies check-supplies-bad check-fourstate-netlist cases test-model signoff-function signoff-early signoff signoff-revisions ci
+	check-hold check-hold-bad check-tm2 check-tm2-bad check-antenna check-antenna-bad check-macro-resets check-macro-resets-bad check-supplies check-supplies-bad check-fourstate-netlist cases test-model signoff-function signoff-early signoff signoff-revisions ci
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -281,6 +281,25 @@ check-tm2-bad:
 	@if $(OPENROAD_PYTHON) scripts/check_topmetal2.py --def tests/cases/topmetal2/close_straps.def --allow-shapes; then \
 		echo "check_topmetal2 passed straps 3 um apart"; exit 1; \
 	else echo "check_topmetal2 failed as expected on the database"; fi
+
+# Antenna ratios of a layout's GDS, macros included, with a driver or diode counted only from the metal that
+# joins it (scripts/check_antenna_strict.py): sign-off's antenna check reads only the LEF views of the macros.
+# The bad input is a gate on a long Metal1 wire, with a ratio of 462.
+ANTENNA_GDS ?= $(BUILD)/final.gds
+ANTENNA_WORK ?= $(CHECKS)/antenna_$(notdir $(BUILD))
+ANTENNA_THREADS ?= 4
+check-antenna: $(ANTENNA_GDS)
+	$(PYTHON) scripts/check_antenna_strict.py --gds $(ANTENNA_GDS) --work $(ANTENNA_WORK) --threads $(ANTENNA_THREADS)
+
+check-antenna-bad:
+	@mkdir -p $(CHECKS)/antenna_bad
+	$(PYTHON) tests/cases/antenna/long_wire.py $(CHECKS)/antenna_bad/long_wire.gds
+	@if $(PYTHON) scripts/check_antenna_strict.py --gds $(CHECKS)/antenna_bad/long_wire.gds --work $(CHECKS)/antenna_bad \
+		> $(CHECKS)/antenna_bad/check.log; then \
+		echo "check_antenna_strict passed a gate on a long wire"; exit 1; \
+	elif ! grep -q "cumulative ratio 462 on Metal1" $(CHECKS)/antenna_bad/check.log; then \
+		cat $(CHECKS)/antenna_bad/check.log; echo "check_antenna_strict failed, but not on the long wire"; exit 1; \
+	else echo "check_antenna_strict failed as expected"; fi
 
 # Every supply pin of every cell on a net. The stitch, place and fill stages make the same check; the bad
 # input is the database with one spare gate's supply pins disconnected.
@@ -338,6 +357,8 @@ signoff-revisions: $(BUILD)/final.gds
 		"$(MAKE) check-scan" \
 		"$(MAKE) check-hold" \
 		"$(MAKE) check-tm2" \
+		"$(MAKE) check-antenna" \
+		"$(MAKE) check-antenna-bad" \
 		"$(MAKE) views-a0" > $(CHECKS)/own_a0.log 2>&1 & own_a0=$$!; \
 	b0_build=0; scripts/run_checks.sh "B0 build" "$(MAKE) -j 2 b0 b1-src b1-synth" || b0_build=$$?; \
 	b1_build=1; \
@@ -378,6 +399,7 @@ ci:
 		"$(MAKE) signoff-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)" \
 		"$(MAKE) check-fourstate" \
 		"$(MAKE) check-fourstate-bad" \
+		"$(MAKE) check-antenna-bad" \
 		"$(MAKE) b1-src" \
 		"signoff run signoff/wpc_b1.toml --only design,bench -j $(CI_FUNCTION_JOBS) --out build/signoff/b1_function" > $(CHECKS)/ci_function.log 2>&1 & function=$$!; \
 	flow=0; scripts/run_checks.sh "ci flow" \
@@ -484,7 +506,8 @@ check-b0: $(B0)/final.gds
 		"$(OPENROAD_PYTHON) scripts/check_hold_cells.py --db $(B0)/final.odb" \
 		"$(PYTHON) scripts/check_clock.py --db $(B0)/final.odb --spef '$(B0)/parasitics/final_{corner}.spef' --corners slow typ fast --mode func=constraints/b0/wpc_func.sdc --mode shift=constraints/b0/wpc_shift.sdc --work $(CHECKS)/clock_b0" \
 		"$(PYTHON) scripts/check_scan.py --db $(B0)/final.odb --report $(BUILD)/reports/scan_chains.rpt --work $(CHECKS)/scan_b0" \
-		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(B0)/final.odb --gds $(B0)/final.gds"
+		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(B0)/final.odb --gds $(B0)/final.gds" \
+		"$(MAKE) check-antenna ANTENNA_GDS=$(B0)/final.gds ANTENNA_WORK=$(CHECKS)/antenna_b0"
 
 # HAND-OFF VIEWS
 VIEWS := build/views
@@ -621,7 +644,8 @@ check-b1: $(B1)/final.gds $(B1)/synth.v $(B1)/parasitics/final_slow.spef
 		"$(OPENROAD_PYTHON) scripts/check_hold_cells.py --db $(B1)/final.odb" \
 		"$(PYTHON) scripts/check_clock.py --db $(B1)/final.odb --spef '$(B1)/parasitics/final_{corner}.spef' --corners slow typ fast --mode func=constraints/b0/wpc_func.sdc --mode shift=constraints/b0/wpc_shift.sdc --work $(CHECKS)/clock_b1" \
 		"$(PYTHON) scripts/check_scan.py --db $(B1)/final.odb --report $(BUILD)/reports/scan_chains.rpt --work $(CHECKS)/scan_b1" \
-		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(B1)/final.odb --gds $(B1)/final.gds"
+		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(B1)/final.odb --gds $(B1)/final.gds" \
+		"$(MAKE) check-antenna ANTENNA_GDS=$(B1)/final.gds ANTENNA_WORK=$(CHECKS)/antenna_b1"
 
 signoff-b1: $(B1)/final.gds $(B1)/synth.v $(B1_SRC)/patched
 	scripts/run_checks.sh "B1 sign-off" \
@@ -652,7 +676,8 @@ check-d0: $(D0)/final.gds $(D0)/parasitics/final_slow.spef
 		"$(PYTHON) scripts/check_clock.py --db $(D0)/final.odb --spef '$(D0)/parasitics/final_{corner}.spef' --corners slow typ fast --mode func=constraints/b0/wpc_func.sdc --mode shift=constraints/b0/wpc_shift.sdc --work $(CHECKS)/clock_d0" \
 		"$(PYTHON) scripts/check_scan.py --db $(D0)/final.odb --report $(D0)/reports/scan_chains.rpt --work $(CHECKS)/scan_d0" \
 		"$(OPENROAD_PYTHON) scripts/check_topmetal2.py --db $(D0)/final.odb --gds $(D0)/final.gds" \
-		"$(OPENROAD_PYTHON) scripts/area_by_class.py --db $(D0)/final.odb"
+		"$(OPENROAD_PYTHON) scripts/area_by_class.py --db $(D0)/final.odb" \
+		"$(MAKE) check-antenna ANTENNA_GDS=$(D0)/final.gds ANTENNA_WORK=$(CHECKS)/antenna_d0"
 
 # The sign-off runs beside the own checks and the views, as the revisions' do.
 signoff-d0: d0

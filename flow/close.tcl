@@ -3,6 +3,7 @@ source $flow_dir/views_lib.tcl
 source $flow_dir/eco_lib.tcl
 source $flow_dir/repair_lib.tcl
 source $flow_dir/supplies.tcl
+source $flow_dir/diodes.tcl
 
 # A0 closing round on the routed database, timed on its own extraction, with the tree frozen.
 read_libraries
@@ -60,6 +61,7 @@ release_clock_tree $held
 report_timing_summary close_repaired
 
 # ROUTING
+rejoin_macro_input_diodes
 legalize $start_masters
 if {[unroute_changed $start_masters $start_connections $start_places]} {
   route_changed close

@@ -3,6 +3,7 @@ source $flow_dir/views_lib.tcl
 source $flow_dir/eco_lib.tcl
 source $flow_dir/repair_lib.tcl
 source $flow_dir/supplies.tcl
+source $flow_dir/diodes.tcl
 
 # START
 # A0 trims its closed database; B0 trims its ECO's result with its own constraints, and fills it again.
@@ -48,7 +49,8 @@ buffer_macro_outputs sg13g2_buf_2 $trim_macro_output_ff slow
 # A drive-1 gate that drives a long wire on a failing path can take most of the path's delay, and repair
 # may find no move for it (run 23: a nand3_1 into 51 fF took 0.61 ns of a path at -0.112 ns). Each such
 # gate on a path under the margin that loads more than 30 fF gets a drive-4 buffer at its output pin,
-# which then drives the wire.
+# which then drives the wire. Clock gates and the clock nets they drive are the tree's, which stays frozen:
+# a gated clock net on a failing path has no buffer put after its driver (RSZ-3003, run 33).
 set scene [sta::find_scene slow]
 set weak_drivers [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $close_setup_margin] {
@@ -58,6 +60,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set inst [$iterm getInst]
     if {![string match *_1 [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    if {[string match *lgcp* [[$inst getMaster] getName]] || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
     set load [expr {1e15 * [sta::Net_capacitance [$pin net] $scene max]}]
     if {$load > 30.0} {
       dict set weak_drivers [$inst getName]/[[$iterm getMTerm] getName] [list $iterm [get_full_name [$pin net]] $load]
@@ -89,6 +92,7 @@ release_clock_tree $held
 report_timing_summary trim_repaired
 
 # ROUTING
+rejoin_macro_input_diodes
 legalize $start_masters
 unroute_changed $start_masters $start_connections $start_places
 route_changed trim

@@ -56,7 +56,7 @@ for net in block.getNets():
 electrical = re.compile(r"^(input|output|fanout|wire|load_slew|max_cap|macro_output)\d")
 setup = re.compile(r"^(rebuffer|split|clone|gate_clone)\d")
 classes = ["synthesized logic", "scan", "tie cells", "electrical repair", "setup repair",
-           "clock network", "hold cells", "antenna diodes", "spare cells"]
+           "clock network", "hold cells", "macro input diodes", "antenna diodes", "spare cells"]
 totals = {name: [0, 0.0] for name in classes}
 physical = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP"}
 for inst in block.getInsts():
@@ -70,6 +70,8 @@ for inst in block.getInsts():
     cell_area = area(master)
     if leaf.startswith("spare_") and not name.startswith("sg13g2_tie"):
         kind = "spare cells"
+    elif name == "sg13g2_antennanp" and leaf.startswith("macro_diode_"):
+        kind = "macro input diodes"
     elif name == "sg13g2_antennanp":
         kind = "antenna diodes"
     elif name.startswith("sg13g2_tie"):

@@ -163,6 +163,13 @@ set groute_buffer_percent 2.0
 # their repair took another routing pass.
 set antenna_margin 30
 set setup_margin 0.0
+# Area won back at global route from cells with setup slack to spare, for the diodes at the macro inputs
+# (648 cells, 3,527 um2), so that A0 and B0 stay under the area goal of 920,000 um2: at global route
+# without it, A0 stood at 916,756 um2 with 4,500 um2 of hold cells and 700 of diodes still to come
+# (run 33). Its slew aim is the route margin under A0's core transition limit (constraints/wpc_func.sdc).
+set groute_recover_area 4000.0
+set groute_recover_slack 0.5
+set slew_limit 1.2
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # CLOSING

@@ -59,3 +59,8 @@ set spare_rows {1 2 2 1}
 # The spine beside the outer rows and between the inner rows lies outside every band, so it gets a
 # group at its middle on each of the three, whatever its placed cells.
 set spare_fixed_groups {{0.5 0.039} {0.5 0.5} {0.5 0.961}}
+
+# ROUTING
+# D0's standard cells stand about 15,000 um2 under the area goal with the macro input diodes, so global
+# route wins no area back.
+set groute_recover_area 0.0

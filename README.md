@@ -126,13 +126,14 @@ only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage, mutants, the four-state check and B1's bench on its patched copy, beside the flow through global placement with the spares and scan chains (`make stitch`), the supply, floorplan and macro-reset checks and early sign-off, for A0 and then for D0 (`.ci/run` with an empty HOME) |
+| `make ci` | the landing checks: model tests, bench, coverage, mutants, the four-state check, the antenna check on its bad input and B1's bench on its patched copy, beside the flow through global placement with the spares and scan chains (`make stitch`), the supply, floorplan and macro-reset checks and early sign-off, for A0 and then for D0 (`.ci/run` with an empty HOME) |
 | `make place`, `make route`, `make close`, `make gds` | the flow up to a stage; each stage saves `build/wpc/STAGE.odb`; `close` (with the antenna diodes) and `trim` are the repair rounds on the routed database's extraction, and the clock-tree stage ends with the clock check at three corners |
 | `make signoff` | the whole flow to GDS; A0's sign-off and own checks beside the B0 ECO, B0's sign-off beside the B1 ECO, B1's sign-off beside the own checks and the views of the three revisions (`make signoff-revisions`), and beside all of them D0's build, sign-off, own checks and views (`make signoff-d0`) (`SIGNOFF_FLAGS=--record` writes each revision's row of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars; 4:12:47 for A0 and B0 in run 22, release 1.1, on an older machine; 2:07:34 for the three revisions in run 27, release 1.2; 2:04:10 for all four in run 32, release 1.4) |
 | `make b0`, `make signoff-b0` | the B0 ECO on the A0 database, and its sign-off with the ECO report |
 | `make b1-src`, `make b1`, `make signoff-b1` | B1's patched sources in `build/b1/src`, B1 on the B0 database with its synthesized netlist, and its sign-off with B1's report of spares, nets and masks (`make b1-report`) |
 | `make d0`, `make signoff-d0` | D0, the square derivative, built in `build/wpc_d0/` at `D0_NUM` threads (default 6), and its sign-off with its own checks and views |
 | `make views` | the hand-off views of the three revisions in `build/views/`; `make views-d0` those of D0 |
+| `make check-antenna`, `make check-antenna-bad` | the antenna ratios of `ANTENNA_GDS` (default the block's final GDS), macros included, by a copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it (`scripts/check_antenna_strict.py`, over half an hour a layout), and the same check on a gate on a long Metal1 wire, which must fail |
 | `make check-supplies`, `make check-supplies-bad` | every supply pin of `CHECK_STAGE`'s database on a net, and the same check on that database with one spare gate disconnected, which must fail (each stage of A0 and D0 that makes cells makes the check too) |
 | `make cases` | regenerates the bench cases from the reference model |
 | `openroad -python scripts/area_by_class.py --db DB` | standard-cell area of a database by the step that placed each cell (ties, electrical and setup repair, clock network, hold cells, diodes, spares) |
