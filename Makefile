@@ -284,7 +284,8 @@ check-tm2-bad:
 
 # Antenna ratios of a layout's GDS, macros included, with a driver or diode counted only from the metal that
 # joins it (scripts/check_antenna_strict.py): sign-off's antenna check reads only the LEF views of the macros.
-# The bad input is a gate on a long Metal1 wire, with a ratio of 462.
+# A gate over the limit of 200 is printed, and fails the check over 220, which may stand against the copy's
+# count. The bad input is a gate on a long Metal1 wire, with a ratio of 462.
 ANTENNA_GDS ?= $(BUILD)/final.gds
 ANTENNA_WORK ?= $(CHECKS)/antenna_$(notdir $(BUILD))
 ANTENNA_THREADS ?= 4

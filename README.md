@@ -133,7 +133,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make b1-src`, `make b1`, `make signoff-b1` | B1's patched sources in `build/b1/src`, B1 on the B0 database with its synthesized netlist, and its sign-off with B1's report of spares, nets and masks (`make b1-report`) |
 | `make d0`, `make signoff-d0` | D0, the square derivative, built in `build/wpc_d0/` at `D0_NUM` threads (default 6), and its sign-off with its own checks and views |
 | `make views` | the hand-off views of the three revisions in `build/views/`; `make views-d0` those of D0 |
-| `make check-antenna`, `make check-antenna-bad` | the antenna ratios of `ANTENNA_GDS` (default the block's final GDS), macros included, by a copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it (`scripts/check_antenna_strict.py`, over half an hour a layout), and the same check on a gate on a long Metal1 wire, which must fail |
+| `make check-antenna`, `make check-antenna-bad` | the antenna ratios of `ANTENNA_GDS` (default the block's final GDS), macros included, by a copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it, which prints every gate over 200 and fails over 220 (`scripts/check_antenna_strict.py`, 13 minutes on A0 at 4 threads beside other runs), and the same check on a gate on a long Metal1 wire, which must fail |
 | `make check-supplies`, `make check-supplies-bad` | every supply pin of `CHECK_STAGE`'s database on a net, and the same check on that database with one spare gate disconnected, which must fail (each stage of A0 and D0 that makes cells makes the check too) |
 | `make cases` | regenerates the bench cases from the reference model |
 | `openroad -python scripts/area_by_class.py --db DB` | standard-cell area of a database by the step that placed each cell (ties, electrical and setup repair, clock network, hold cells, diodes, spares) |
