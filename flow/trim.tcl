@@ -5,6 +5,58 @@ source $flow_dir/repair_lib.tcl
 source $flow_dir/supplies.tcl
 source $flow_dir/diodes.tcl
 
+# SLEW AT THE MACRO INPUTS
+# repair_design buffers a net by its placement estimate, so a routed net much longer than that estimate
+# keeps its extracted slew (as B0's ECO finds for its long nets). With the diodes at the macro inputs,
+# run 33's D0 kept four SRAM address pins at 0.62 to 0.65 ns against their Liberty limit of 0.5952 ns
+# through both trim rounds. Each net with an SRAM input still over its limit gets a drive-8 buffer at its
+# driver's pin, which takes every load and drives the wire; a driver that is a buffer of drive 8 or more,
+# or dont_touch, is reported and left.
+proc buffer_macro_input_slews {} {
+  set db_block [ord::get_db_block]
+  set macros [dict create]
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [string map {\\ {}} [$inst getName]] $inst
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name slew]} continue
+    if {![dict exists $macros $inst_name]} continue
+    set net [[[dict get $macros $inst_name] findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] "$inst_name/$pin_name $slew"
+  }
+  set count 0
+  dict for {name pin} $nets {
+    set sta_net [get_nets -quiet $name]
+    set driver [lindex [get_pins -quiet -of_objects $sta_net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      puts "trim: $pin over its slew limit on $name, which has no driver to buffer"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(8|16)$} $master] || [$inst isDoNotTouch]} {
+      puts "trim: $pin over its slew limit, driven by $master, left as it is"
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $sta_net] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_input_$count \
+      -net_name macro_input_${count}_loads
+    puts "trim: $pin over its slew limit, its net $name buffered at its driver [$inst getName] ($master)"
+    incr count
+  }
+  puts "trim: $count macro input nets buffered"
+}
+
 # START
 # A0 trims its closed database; B0 trims its ECO's result with its own constraints, and fills it again.
 set trim_from $::env(FLOW_TRIM_FROM)
@@ -85,6 +137,7 @@ if {[catch {repair_design -slew_margin $trim_slew_margin -cap_margin $repair_cap
   }
   puts "trim: repair_design stopped: $message"
 }
+buffer_macro_input_slews
 repair_timing -setup -setup_margin $close_setup_margin -max_buffer_percent $close_buffer_percent -skip_pin_swap
 release_weak_buffers
 repair_timing -hold -hold_margin $trim_hold_margin -max_buffer_percent $close_buffer_percent
