@@ -195,6 +195,15 @@ ports are tied off, so the banks are tested through the register port: every
 word can be written and read back while the engine is disabled and idle.
 Their GDS is part of ``wpc.gds``.
 
+From 0688841 on (not yet in a release), each SRAM input that the logic
+drives (54 a macro: both clocks, four enable
+pins, 16 address and 32 write-data bits) has an antenna diode
+(``sg13g2_antennanp``, instances ``macro_diode_*``) in the rows beside the
+macro's halo, within 12 um of its pin, and each tied input a tie cell within
+60 um. ``make check-antenna`` reads each revision's GDS with the macros' own
+wires and gates, and counts a driver or diode only from the metal that joins
+it (:doc:`plan`, Antennas at the macros).
+
 Resets
 ------
 

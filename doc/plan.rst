@@ -533,6 +533,53 @@ hold uncertainty and 25% under its 1.2 ns transition limit, so on run 11 the
 B0 limits found no hold miss at any corner and mode and 4 transition pins at
 0.96 ns (run 12).
 
+Antennas at the macros
+----------------------
+
+An SRAM input is a gate of 0.20 um2 at the end of the macro's own wire, which
+takes up to 41% of the antenna ratio limit of 200 before any wire of the
+block joins it. Sign-off's antenna check and the flow's ``check_antennas``
+see the macro only through its LEF, and the kit's ``antenna.drc`` takes a net
+as protected when any diffusion joins it, even one that only a higher metal
+reaches. ``make check-antenna`` (``scripts/check_antenna_strict.py``) runs a
+copy of the kit's deck, written at run time, that counts a driver or diode
+only from the metal that joins it, on the final GDS with the macros' own
+layout; ``make check-antenna-bad`` shows it failing on a gate on a long Metal1
+wire (ratio 462). On release 1.4's D0 two SRAM address inputs broke the limit
+there (240 on Metal4 and 227 on Metal3), and another route would move such
+faults to other nets.
+
+So the global-route stage places an ``sg13g2_antennanp`` beside every SRAM
+input that logic drives, before anything is routed (``flow/diodes.tcl``): 54
+for each macro (both clocks, four enable pins, 16 address bits and 32
+write-data bits), 648 in all. Each stands in one of the two rows next to the
+macro's halo, under its pin or as near to it as the row allows (at most 12
+um away), so that the router can join it to the pin on the pin's own metal,
+and it then protects the gate from that layer up.
+Those rows lie in the pin strip, whose blockage detailed placement takes as a
+hard one, so the strip gives them up and the diodes are held ``FIRM``. Each
+diode keeps the name of its pin, and every repair round (global route,
+closing, trim and B0's ECO) puts a diode that a buffer split off its pin back
+on the pin's net. The 3,048 tied inputs get none: each is on a tie cell
+within 60 um, whose own diffusion joins the net on Metal1. A diode adds about
+1 fF and a few um of wire to its net, which took two shared address nets of
+D0 over the SRAM pins' slew limit of 0.5952 ns in run 33, so each trim round
+gives a net whose SRAM input stays over that limit a drive-8 buffer at its
+driver.
+
+The diodes take 3,527 um2. At global route, A0 stood at 916,756 um2 with them,
+with about 4,500 um2 of hold cells and 700 um2 of repair diodes still to
+come, over the 920,000 um2 goal. A0's global route therefore steps cells
+with 0.5 ns of setup slack down a drive strength, as B0's ECO does, until
+4,000 um2 are won back (441 cells, 4,006 um2 in run 33). D0 stands about
+13,000 um2 under the goal and wins nothing back.
+
+The check prints every gate over 200 and fails on one over 220, the ratio up
+to which a gate may stand against the copied deck's count. In run 33 every
+SRAM input of A0 and D0 was under 200; one scan flop input of A0 stood at 201
+on Metal3 and one clock gate input of D0 at 200 on Metal2
+(runs/run33_record.rst).
+
 Spare cells and metal fixes
 ---------------------------
 
@@ -938,3 +985,16 @@ all four have run 31's MD5 sums. A0: setup +0.010 ns, hold +0.057 ns,
 917,508 um2, 23.64 mW; B0: +0.037 ns, +0.056 ns, 918,408 um2, 23.64 mW;
 B1: +0.035 ns, +0.056 ns, 23.65 mW, none added or moved; D0: +0.012 ns,
 +0.050 ns, 905,291 um2, 23.34 mW.
+
+The commits after release 1.4 put a diode beside every SRAM input that logic
+drives (Antennas at the macros above): release 1.4's D0 GDS had two SRAM
+address inputs over the antenna limit, which sign-off does not see. A0's
+global route wins back the diodes' area, and each trim round buffers an SRAM
+input net over its pin's slew limit at its driver. ``make check-antenna``
+reads each revision's final GDS among the own checks. Run 33 built A0 and D0
+with these changes in the development build. Run 34 ran ``make signoff
+SIGNOFF_FLAGS=--release`` at 0688841 from a clean checkout: D0 passed, A0
+failed only the comparison with its recorded excepted endpoints (12,818
+against 12,814), and B1 failed sign-off's antenna check on a revision tie net
+that its jumper-only routing left at 876.7, so 0688841 is not a release
+(runs/run34_release.rst).

@@ -305,3 +305,21 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - 0 (router), clean (KLayout, main deck)
      - 917,508; B0 and B1 918,408; D0 905,291
      - :doc:`run32_release`
+   * - 33
+     - 9f40822, 9540714: diodes beside the SRAM inputs, A0's area recovery at global route, check-antenna
+     - A0 and D0 to GDS in the development build from release 1.4's tree databases; sign-off timing only; check-antenna on both: every SRAM input under 200, one gate each at 201 (A0) and 200 (D0), which stand; D0 left four SRAM address pins over their slew limit, which 0688841 buffers
+     - A0 +0.026, D0 +0.020 (sign-off)
+     - A0 +0.033, D0 +0.041 (sign-off, fast)
+     - 0
+     - not run
+     - 917,718; D0 907,254, 907,389 with 0688841
+     - :doc:`run33_record`
+   * - 34
+     - 0688841, clean clone, empty build folder
+     - make signoff --release NUM=8 (after a first call with --record as well, which sign-off refuses): D0 SIGNOFF PASS; A0 FAIL on record alone (excepted endpoints 12,818 against 12,814); B1 FAIL on antenna (revision tie net 876.7 on Metal3) and record; B0 stopped unfinished; check-antenna passed on A0, B0 and D0; no release
+     - A0 +0.026, B1 +0.040, D0 +0.025 (sign-off)
+     - A0 +0.033, B1 +0.059, D0 +0.041 (sign-off, fast)
+     - 0
+     - clean (KLayout, main deck) for A0, B1, D0
+     - 917,718; B0 and B1 919,415; D0 907,389
+     - :doc:`run34_release`

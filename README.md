@@ -8,9 +8,9 @@ per bit pattern. It is one flat block in IHP SG13G2 with twelve two-port
 256x32 SRAMs, at 137 MHz (7.30 ns) at the slow corner, about 50,000 synthesized cells at
 DERIV_TAPS 3.
 
-![routed A0 block of run 32 (release 1.4): macros grey, band A blue, band B orange, other cells green, spare cells black](runs/final.png)
+![routed A0 block of run 33, whose final database equals run 34's at 0688841: macros grey, band A blue, band B orange, other cells green (the rows of macro input diodes at the pin edges among them), spare cells black](runs/final.png)
 
-![routed D0 block of run 32 (release 1.4), the square derivative: macros grey, lanes 0 and 1 blue (south), lanes 2 and 3 orange (north), other cells green, spare cells black](runs/d0_final.png)
+![routed D0 block of run 33, whose final database equals run 34's at 0688841, the square derivative: macros grey, lanes 0 and 1 blue (south), lanes 2 and 3 orange (north), other cells green (the rows of macro input diodes at the pin edges among them), spare cells black](runs/d0_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,17 +20,32 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.4 is commit 1fd96ae** (run 32, `make signoff
-SIGNOFF_FLAGS=--release NUM=8` from a clean checkout with the lock beside it):
-SIGNOFF PASS for `wpc` (A0), `wpc_b0` (B0), `wpc_b1` (B1) and `wpc_d0` (D0),
-each compared with its row of `runs/signoff.csv`, with every own check and the
-views of all four (runs/run32_release.rst). All four final databases have the
-MD5 sums of run 31's, which wrote those rows. Release 1.4 connects the
-supplies of every cell in the stage that makes it and stops the flow, CI's
-stitch stage included, on a supply pin on no net (`make check-supplies-bad`
-shows it failing); and its shift constraints leave `scan_en` free, so that
-sign-off times it at 40 ns to every scan enable pin at slow and fast, and the
-views give the window in which it may change (runs/run31_record.rst).
+**Release 1.4 (commit 1fd96ae, run 32) is the latest release.** Main adds an
+antenna diode beside every SRAM input that logic drives, 648 in each revision
+(0688841). Release 1.4's D0 GDS had two SRAM address inputs over the antenna
+limit (240 on Metal4 and 227 on Metal3, against 200) where the route reached
+the pin above the driver's metal, and the SRAM's own wire takes up to 41% of
+the limit. Sign-off's antenna check reads the SRAMs through their LEF and does
+not see this, so `make check-antenna` now reads each revision's final GDS,
+SRAMs included, with a driver or diode counted only from the metal that joins
+it, and is one of the own checks of `make signoff` (doc/plan.rst, Antennas at
+the macros). To keep A0 and B0 under the 920,000 um2 goal with the diodes,
+A0's global route steps cells with 0.5 ns of setup slack down a drive
+strength, 4,000 um2 in all, and each trim round buffers an SRAM input net that
+stays over its pin's slew limit.
+
+Run 34 ran `make signoff SIGNOFF_FLAGS=--release NUM=8` at 0688841 from a
+clean checkout with the lock beside it (runs/run34_release.rst). D0 gave
+SIGNOFF PASS under the release bars; A0's sign-off failed its `record` item
+alone, since its excepted endpoints are 12,818 against the 12,814 of run 31's
+row in `runs/signoff.csv`; B1's failed `antenna` (a revision tie net at 876.7
+on Metal3 after its jumper-only routing) and `record`; B0's had passed every
+check it reached when the session's time ran out and it was stopped. Every
+own check that ran passed, `make check-antenna` on A0, B0 and D0 included
+(B1's had not finished). 0688841 is therefore not a release: A0, B0 and B1
+need a run with `--record` of their own, B1 a routing fix, and then a release
+run.
+
 A0 carries 616 spare cells (0.9% of the standard-cell area) and an ID revision
 byte held on tie cells, so that a later stepping can be a metal-only fix, and
 B1 is that fix on B0: coefficient freeze (`STEP[16]`) and revision 0x02, made
@@ -39,12 +54,28 @@ metal fixes; doc/eco.rst, B1 metal fix; doc/interface.rst, Revisions). D0 is
 A0's netlist in a core of 1753.92 um square for a second SoC, with the
 readback on the south edge and the register port and clock on the west edge,
 closed at B0's margins (doc/plan.rst, Derivative D0). Nothing is listed in
-`signoff/pending`. Releases 1.3 (f35a399, run 30), 1.2 (352be7d, run 27), 1.1
-(cf6df2d, run 22) and 1.0 (b328bdf, run 13) stay buildable from their commits.
+`signoff/pending`. Releases 1.4 (1fd96ae, run 32), 1.3 (f35a399, run 30), 1.2
+(352be7d, run 27), 1.1 (cf6df2d, run 22) and 1.0 (b328bdf, run 13) stay
+buildable from their commits.
 
 Open:
 
-* D0's setup slack is +0.012 ns, the smallest of the four.
+* `make check-antenna` passes every revision with every SRAM input under 200,
+  with a gate each over 200 that stands (at most 220): A0, B0 and B1 one scan
+  flop input at 201 on Metal3, D0 one clock gate input at 200 on Metal2
+  (run 34).
+* Sign-off's antenna check reads a macro only through its LEF, so it does not
+  see the SRAMs' own wire and gates; `make check-antenna` stands in for that
+  part of the rule. No `tool:` row is listed for it, since the locked pending
+  list allows none.
+* Standard-cell inputs driven by SRAM outputs have no diode of their own: the
+  SRAM's LEF gives its output driver's diffusion on the pin's metal, and
+  `make check-antenna` finds none of them over 200.
+* B1's sign-off failed its `antenna` item in run 34: the revision tie net
+  `u_regs/u_revision.g_bit[1].tie_high` reads 876.7 on Metal3 against 200
+  after B1's routing, which mends antennas by jumpers alone. B1 needs a fix
+  of its routing before a release.
+* D0's setup slack is +0.025 ns and A0's +0.026 ns, the smallest of the four.
 * Sign-off's mutant check passes (87% of 30, 95% of 20) with the same five
   survivors in every revision: `in_gate` and
   `u_cdc.u_sync_request.first_stage` never reset, a lane's statistics reset
@@ -77,8 +108,10 @@ Open:
   Equivalence of the final netlists with the synthesized one is a full proof
   in every revision.
 * Under `--release`, sign-off's DRC check runs the kit's main deck without
-  its extra rules for a block of this size; run 31 ran them clean on the
-  same databases.
+  its extra rules for a block of this size; run 31 ran them clean on release
+  1.4's databases, and none has run on release 1.5's.
+* The trim round's new buffer for SRAM input nets (`flow/trim.tcl`) repeats
+  the insertion code of B0's long-net buffers (`flow/wpc/eco.tcl`).
 
 | target | limit | A0 release 1.4, 1fd96ae, run 32 | B0 release 1.4, run 32 | B1 release 1.4, run 32 | D0 release 1.4, run 32 |
 |---|---|---|---|---|---|
@@ -96,13 +129,14 @@ Open:
 | static IR drop | <= 3% per rail | 0.11% | 0.11% | 0.11% | 0.08% |
 | supply pins on no net | none | none at every stage from the grid on (own check) | none after the ECO's trim rounds (own check) | none (sign-off) | none at every stage from the grid on (own check) |
 | DRC, LVS, routing, antenna | clean | clean | clean | clean | clean |
+| antenna in the GDS, SRAMs included (`make check-antenna`) | no gate over 200 (up to 220 may stand) | not run on release 1.4; at 0688841 (run 34) every SRAM input under 200, one scan flop input at 201 stands | not run; at 0688841 (run 34) the same | not run; at 0688841 not finished | release 1.4: two SRAM address inputs at 240 and 227 (the faults); at 0688841 (run 34) every SRAM input under 200, one clock gate input at 200 stands |
 | equivalence | full proof | with A0's synthesized netlist | with A0's synthesized netlist | with the synthesized patched RTL | with its synthesized netlist |
 | mutants | 85% of 30, 70% of 20 | 87%, 95% | 87%, 95% | 87%, 95% on B1's RTL | 87%, 95% |
 | cells added, moved by the ECO | <= 3%, <= 2% (B0); none (B1) | | 177 added (0.30%), 32 moved (0.05%) (own report); 0.23% and 0.05% (sign-off); all 616 spares unchanged (own report) | 0 added, resized or moved; base layers unchanged (sign-off and own report) | |
 | spares | about 1% of the cell area; D0: a spare of each type within 300 um of every logic cell | 616 cells, 8,622 um2 (0.94%), within 300 um of every logic cell | unchanged (own report) | 32 used, 584 free (own report) | 966 cells, 13,521 um2 (1.5%), within 223 um of every logic cell |
 | core outline | D0: 3,062,000 to 3,092,000 um2, aspect 0.995 to 1.005 | 2307.84 x 1538.46 um | same | same | 1753.92 x 1753.92 um, 3,076,235 um2 |
 
-Release 1.4's figures are those of run 31 (`make signoff
+The table gives release 1.4; main's figures at 0688841 are in runs/run34_release.rst (A0 917,718 um2, +0.026/+0.033 ns; D0 907,389 um2, +0.025/+0.041 ns; B1 919,415 um2, +0.040/+0.059 ns). Release 1.4's figures are those of run 31 (`make signoff
 SIGNOFF_FLAGS=--record` in the development build folder), whose final
 databases run 32 rebuilt from a clean checkout with the same MD5 sums; they
 come from the sign-off of each revision and the own checks (clock check, hold
