@@ -246,7 +246,13 @@ compares with.
   extra stages cost nothing that matters.
 * The lanes take their spares first, then the register block, so that each
   lane's short nets stay within its own group.
-* Bits 0 and 1 of the revision byte move to the other cell of their tie pair.
+* Bits 0 and 1 of the revision byte change value, and each moves to the
+  nearest tie cell of its new value that no bit reads after the change: bit 0
+  to bit 1's tie-low cell (23 um away) and bit 1 to bit 0's tie-high cell
+  (19 um away), so each bit still reads a cell and a net of its own. The
+  cells that no bit reads in A0 have no net to hold them near the read logic
+  and stand about 1,100 um from it, at the east edge; a bit moved to its own
+  pair's other cell got a wire of that length on a gate input.
 
 ``flow/wpc/b1_route.py`` then destroys the wires of every net whose pins
 changed, routes the block globally and those nets in detail, as B0's rounds

@@ -401,17 +401,49 @@ for band in (0, 1):
         connect(lane_buffers[lane], "A", band_net)
 
 # REVISION BYTE
-# Each bit moves between the tie-high and tie-low cell of its own pair.
+# Each revision bit reads one tie cell of its own. A bit that changes value moves to the nearest free cell
+# of the other value among the byte's 16 cells: one that no bit reads once the changing bits have left
+# theirs. A cell that no bit reads has no net to hold it near the read logic, and in B0 these stand about
+# 1,100 um from it, so moving a bit to its own pair's other cell would lay a wire of that length on a gate.
 revision = int(args.revision, 0)
+tie_cells = {}
+loads = {}
 for index in range(8):
-    high = nets.get(f"u_regs/u_revision.g_bit[{index}].tie_high")
-    low = nets.get(f"u_regs/u_revision.g_bit[{index}].tie_low")
-    if high is None or low is None:
-        fail(f"no tie nets of revision bit {index}")
-    wanted, other = (high, low) if (revision >> index) & 1 else (low, high)
-    for load in [term for term in other.getITerms() if term.isInputSignal()]:
-        connect(load.getInst(), load.getMTerm().getName(), wanted)
-        say(f"revision bit {index}: {plain(load.getInst().getName())}/{load.getMTerm().getName()} to {plain(wanted.getName())}")
+    for value, kind in ((1, "high"), (0, "low")):
+        inst = insts.get(f"u_regs/u_revision.g_bit[{index}].u_tie_{kind}")
+        if inst is None:
+            fail(f"no tie-{kind} cell of revision bit {index}")
+        tie_cells[(index, value)] = inst
+    reading = []
+    for value in (1, 0):
+        output = next(term for term in tie_cells[(index, value)].getITerms() if term.isOutputSignal())
+        net = output.getNet()
+        terms = [term for term in net.getITerms() if term.isInputSignal()] if net is not None else []
+        if terms:
+            reading.append((value, terms))
+    if len(reading) != 1:
+        fail(f"revision bit {index} reads {len(reading)} of its tie cells, not one")
+    loads[index] = reading[0]
+moving = [index for index in range(8) if loads[index][0] != (revision >> index) & 1]
+in_use = {(index, loads[index][0]) for index in range(8) if index not in moving}
+free = [key for key in sorted(tie_cells) if key not in in_use]
+for index in moving:
+    value = (revision >> index) & 1
+    terms = loads[index][1]
+    x = sum(location(term.getInst())[0] for term in terms) / len(terms)
+    y = sum(location(term.getInst())[1] for term in terms) / len(terms)
+    candidates = [key for key in free if key[1] == value]
+    if not candidates:
+        fail(f"no free tie-{'high' if value else 'low'} cell for revision bit {index}")
+    distance = lambda key: abs(location(tie_cells[key])[0] - x) + abs(location(tie_cells[key])[1] - y)
+    chosen = min(candidates, key=lambda key: (distance(key), key))
+    free.remove(chosen)
+    cell = tie_cells[chosen]
+    net = output_net(cell, f"b1_revision_bit{index}")
+    for term in terms:
+        connect(term.getInst(), term.getMTerm().getName(), net)
+        say(f"revision bit {index}: {plain(term.getInst().getName())}/{term.getMTerm().getName()} to "
+            f"{plain(net.getName())}, the tie cell {plain(cell.getName())}, {microns(distance(chosen)):.0f} um away")
 
 # RESULT
 # A net left with its driver alone, such as a tie net whose loads were all spare inputs, is removed, since
