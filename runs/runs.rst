@@ -323,3 +323,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - clean (KLayout, main deck) for A0, B1, D0
      - 917,718; B0 and B1 919,415; D0 907,389
      - :doc:`run34_release`
+   * - 35
+     - bbaf5fa: B1's changed revision bits on the nearest free tie cells
+     - development build from run 34's; B1 rebuilt from its change; sign-off --record for A0, B0 and B1: SIGNOFF PASS each, rows written; make check-b1 passed (check-antenna: every SRAM input under 200, one scan flop input at 201 stands)
+     - A0 +0.026, B0 +0.040, B1 +0.040 (sign-off)
+     - A0 +0.033, B0 +0.059, B1 +0.059 (sign-off, fast)
+     - 0
+     - clean (KLayout, main deck)
+     - 917,718; B0 and B1 919,415
+     - :doc:`run35_record`

@@ -1,50 +1,50 @@
 name,figure,value
 wpc,bench_msamples_per_s,547.945
-wpc,cell_area_um2,917508
+wpc,cell_area_um2,917718
 wpc,core_area_um2,3.55052e+06
 wpc,die_area_um2,3.63433e+06
-wpc,excepted_endpoints,12814
+wpc,excepted_endpoints,12818
 wpc,exceptions,11
-wpc,hold_slack_ns,0.056687
+wpc,hold_slack_ns,0.032927
 wpc,max_delays_ns,57.3
 wpc,period_ns,7.3
-wpc,power_mw,23.6419
-wpc,setup_slack_ns,0.010015
+wpc,power_mw,23.5674
+wpc,setup_slack_ns,0.026282
 wpc,synth_cells,50326
-wpc,timed_endpoints,29549
-wpc,wire_length_um,3.93917e+06
+wpc,timed_endpoints,29551
+wpc,wire_length_um,3.94031e+06
 wpc_b0,bench_msamples_per_s,547.945
-wpc_b0,cell_area_um2,918408
-wpc_b0,cells_added_share,0.00232758
-wpc_b0,cells_moved_share,0.000539729
+wpc_b0,cell_area_um2,919415
+wpc_b0,cells_added_share,0.0031029
+wpc_b0,cells_moved_share,0.000600561
 wpc_b0,core_area_um2,3.55052e+06
 wpc_b0,die_area_um2,3.63433e+06
-wpc_b0,excepted_endpoints,12814
+wpc_b0,excepted_endpoints,12818
 wpc_b0,exceptions,11
-wpc_b0,hold_slack_ns,0.055924
+wpc_b0,hold_slack_ns,0.059488
 wpc_b0,max_delays_ns,57.3
 wpc_b0,period_ns,7.3
-wpc_b0,power_mw,23.6373
-wpc_b0,setup_slack_ns,0.037161
+wpc_b0,power_mw,23.5676
+wpc_b0,setup_slack_ns,0.039829
 wpc_b0,synth_cells,50326
-wpc_b0,timed_endpoints,29549
-wpc_b0,wire_length_um,3.94256e+06
+wpc_b0,timed_endpoints,29551
+wpc_b0,wire_length_um,3.9449e+06
 wpc_b1,bench_msamples_per_s,547.945
-wpc_b1,cell_area_um2,918408
+wpc_b1,cell_area_um2,919415
 wpc_b1,cells_added_share,0
 wpc_b1,cells_moved_share,0
 wpc_b1,core_area_um2,3.55052e+06
 wpc_b1,die_area_um2,3.63433e+06
-wpc_b1,excepted_endpoints,12820
+wpc_b1,excepted_endpoints,12824
 wpc_b1,exceptions,11
-wpc_b1,hold_slack_ns,0.055924
+wpc_b1,hold_slack_ns,0.059488
 wpc_b1,max_delays_ns,57.3
 wpc_b1,period_ns,7.3
-wpc_b1,power_mw,23.6465
-wpc_b1,setup_slack_ns,0.035373
+wpc_b1,power_mw,23.573
+wpc_b1,setup_slack_ns,0.039686
 wpc_b1,synth_cells,49895
-wpc_b1,timed_endpoints,29553
-wpc_b1,wire_length_um,3.95281e+06
+wpc_b1,timed_endpoints,29555
+wpc_b1,wire_length_um,3.95197e+06
 wpc_d0,bench_msamples_per_s,547.945
 wpc_d0,cell_area_um2,905291
 wpc_d0,core_area_um2,3.07624e+06
