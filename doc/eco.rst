@@ -264,9 +264,10 @@ it left 971 violations after the first pass, which the router could not clear
 without moving a held wire (a trial on run 23's routed A0; the cause was not
 traced), so B1 is routed the plain way.
 
-A net that the change leaves with its driver alone, such as the revision bit's
-tie net that lost its only load, is removed by the change script, since the
-router needs a guide for every pin of a net.
+A net that the change leaves with its driver alone, such as a spare group's
+tie net whose loads were all spare inputs that the change took (5 of them),
+is removed by the change script, since the router needs a guide for every pin
+of a net. Its tie cell stays in place with no connection.
 
 Sign-off of B1
 ~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The WPC engine (``wpc``) is delivered as a hardened block in revisions A0,
-B0 and B1 (release 1.4, commit 1fd96ae), and D0 is the same netlist in the
+B0 and B1 (release 1.5, commit 5140fa7), and D0 is the same netlist in the
 square outline of a second SoC (Derivative D0 below). A0 is built to the base limits of the
 specification. B0 is the same netlist after an ECO on the routed A0 database,
 with 60 ps of hold margin and a core transition limit of 0.9 ns. B1 is a
@@ -195,7 +195,7 @@ ports are tied off, so the banks are tested through the register port: every
 word can be written and read back while the engine is disabled and idle.
 Their GDS is part of ``wpc.gds``.
 
-From 0688841 on (not yet in a release), each SRAM input that the logic
+From release 1.5 on, each SRAM input that the logic
 drives (54 a macro: both clocks, four enable
 pins, 16 address and 32 write-data bits) has an antenna diode
 (``sg13g2_antennanp``, instances ``macro_diode_*``) in the rows beside the
@@ -244,7 +244,7 @@ both clocks are stopped.
 
 Against a ``clk`` edge at the block's pin, ``scan_en`` may change in the window
 below (``scan_enable_slow.rpt`` and ``scan_enable_fast.rpt`` among the views,
-written by ``flow/scan_enable.tcl``; release 1.4, runs 31 and 32). The
+written by ``flow/scan_enable.tcl``; release 1.5, run 36). The
 earliest time is set by hold at the flops nearest the pin and the latest by
 setup at a lane's clock gate. The times are rounded inwards.
 
@@ -255,17 +255,17 @@ setup at a lane's clock gate. The times are rounded inwards.
      - window at slow
      - window at fast
    * - A0
-     - 0.74 to 32.28 ns
-     - 0.53 to 35.81 ns
+     - 0.69 to 31.51 ns
+     - 0.50 to 35.59 ns
    * - B0
-     - 0.77 to 31.83 ns
-     - 0.56 to 35.71 ns
+     - 0.72 to 31.66 ns
+     - 0.53 to 35.64 ns
    * - B1
-     - 0.77 to 31.83 ns
-     - 0.56 to 35.70 ns
+     - 0.72 to 31.65 ns
+     - 0.53 to 35.63 ns
    * - D0
-     - 0.59 to 31.69 ns
-     - 0.44 to 35.67 ns
+     - 0.70 to 32.01 ns
+     - 0.47 to 35.79 ns
 
 Revisions
 ---------
@@ -278,29 +278,29 @@ Revisions
      - B0
      - B1
    * - sign-off
-     - SIGNOFF PASS under the release bars (run 32, release 1.4)
-     - SIGNOFF PASS under the release bars (run 32, release 1.4)
-     - SIGNOFF PASS under the release bars (run 32, release 1.4)
+     - SIGNOFF PASS under the release bars (run 36, release 1.5)
+     - SIGNOFF PASS under the release bars (run 36, release 1.5)
+     - SIGNOFF PASS under the release bars (run 36, release 1.5)
    * - hold uncertainty, core transition
      - 40 ps, 1.2 ns
      - 60 ps, 0.9 ns
      - 60 ps, 0.9 ns
    * - setup and hold slack at the block's limits
-     - +0.010 ns slow, +0.057 ns fast (sign-off)
-     - +0.037 ns slow, +0.056 ns fast (sign-off)
-     - +0.035 ns slow, +0.056 ns fast (sign-off)
+     - +0.026 ns slow, +0.033 ns fast (sign-off)
+     - +0.040 ns slow, +0.059 ns fast (sign-off)
+     - +0.040 ns slow, +0.059 ns fast (sign-off)
    * - static IR drop inside the block
-     - 0.11% of 1.2 V, every TopMetal1 strap held at the supply
-     - same grid, 0.11%
-     - same grid, 0.11%
+     - 0.10% of 1.2 V, every TopMetal1 strap held at the supply
+     - same grid, 0.10%
+     - same grid, 0.10%
    * - power on the bench workload, typical
-     - 23.64 mW (sign-off); 7.80 mW of it in the clock network
-     - 23.64 mW (sign-off)
-     - 23.65 mW (sign-off)
+     - 23.57 mW (sign-off); 7.77 mW of it in the clock network
+     - 23.57 mW (sign-off)
+     - 23.57 mW (sign-off)
    * - clock network mean latency at slow (sign-off)
-     - 2.159 ns
-     - 2.165 ns
-     - 2.165 ns
+     - 2.166 ns
+     - 2.166 ns
+     - 2.167 ns
    * - ``ID[15:8]``, ``STEP[16]``
      - 0x01, reads 0
      - 0x01, reads 0
@@ -310,18 +310,25 @@ The IR drop is the block's own share, with sign-off's default sources (every
 TopMetal1 strap at the supply); the SoC's grid adds its drop on top. Pins, their sides and layers,
 the supply straps and the macros are the same in the three revisions.
 
-The table gives release 1.4 (1fd96ae), whose views are the delivered ones;
-the figures are those of run 31, whose final databases run 32 (release 1.4)
-rebuilt with the same MD5 sums. Against release 1.3 (f35a399, run 30: setup
+The table gives release 1.5 (5140fa7), whose views are the delivered ones;
+the figures are those of run 35, whose final databases run 36 (release 1.5)
+rebuilt with the same MD5 sums. Against release 1.4 (1fd96ae, run 32: setup
++0.010 ns and hold +0.057 ns for A0, +0.037 ns and +0.056 ns for B0 and
++0.035 ns and +0.056 ns for B1) it keeps the outline, pins, supply pins,
+macros and spare cells, adds the 648 diodes at the SRAM inputs (Macros
+above), and gives a clock network mean latency at slow 7 ps later in A0 and
+1 to 2 ps later in B0 and B1; B1 reads its revision bits from other tie cells
+of the byte (:doc:`eco`, B1 metal fix). Release 1.4, against release 1.3
+(f35a399, run 30: setup
 +0.014 ns and hold +0.057 ns for A0, +0.037 ns and +0.054 ns for B0 and
-+0.036 ns and +0.054 ns for B1) it keeps the outline, pins, supply pins,
++0.036 ns and +0.054 ns for B1), kept the outline, pins, supply pins,
 macros and spare cells, and the clock network's mean latency within 2 ps; its
 repair and routing differ slightly (A0: 18 um2 less cell area, 3 more antenna
-diodes). Its ``shift`` SDC leaves ``scan_en`` free, and
-its views add ``scan_enable_slow.rpt`` and ``scan_enable_fast.rpt`` (Scan
+diodes). Its ``shift`` SDC left ``scan_en`` free, and
+its views added ``scan_enable_slow.rpt`` and ``scan_enable_fast.rpt`` (Scan
 above). Against release 1.1 (cf6df2d, run 22: setup +0.005 ns and
 hold +0.043 ns for A0, +0.031 ns and +0.060 ns for B0, 0.09% of IR drop,
-22.79 and 22.81 mW) it keeps the outline, pins, supply pins and macros and
+22.79 and 22.81 mW) the present release keeps the outline, pins, supply pins and macros and
 changes the cells inside: the spare cells and the revision tie cells are new,
 and the clock network's mean latency at slow is 2.16 ns against 2.09 ns,
 which a top that balances to the block's Liberty models sees in them. Release
@@ -375,9 +382,9 @@ port budgets, clocks, resets, scan and supply above apply to D0 unchanged. The
 readback channel's launch flops are balanced against D0's own mean insertion
 delay of ``clk``, which its timing models carry.
 
-D0's clock tree, on its routed extraction (runs 29, 31 and 32 alike): the mean insertion
-delays are sign-off's, the latest sink and the spread the project's clock
-check.
+D0's clock tree, on its routed extraction (runs 34 and 36 alike): the mean
+insertion delays are sign-off's, the latest sink and the spread the project's
+clock check.
 
 .. list-table::
    :header-rows: 1
@@ -387,24 +394,25 @@ check.
      - typical
      - fast
    * - mean insertion delay of ``clk`` at the registers
-     - 2.05 ns
+     - 2.04 ns
      - 1.32 ns
      - 0.90 ns
    * - latest ``clk`` sink
-     - 2.44 ns
-     - 1.57 ns
-     - 1.08 ns
+     - 2.40 ns
+     - 1.56 ns
+     - 1.07 ns
    * - spread of ``clk`` sinks
-     - 0.52 ns
-     - 0.35 ns
-     - 0.24 ns
+     - 0.49 ns
+     - 0.33 ns
+     - 0.23 ns
    * - mean insertion delay of ``reg_clk``
-     - 1.05 ns
+     - 1.06 ns
      - 0.66 ns
      - 0.44 ns
 
-D0 gave SIGNOFF PASS in run 31 with setup +0.012 ns at slow, hold +0.050 ns
-at fast, 0.08% of IR drop and 23.34 mW on the workload. Run 32 rebuilt it from
+D0 gave SIGNOFF PASS in run 34 with setup +0.025 ns at slow, hold +0.041 ns
+at fast, 0.07% of IR drop and 23.31 mW on the workload. Run 36 rebuilt it from
 a clean checkout beside the revisions to the same final database and passed
-under the release bars, so D0's views are part of release 1.4. Its release
-1.3 figures (run 29) were +0.002 ns and +0.048 ns.
+under the release bars, so D0's views are part of release 1.5. Its release
+1.4 figures (runs 31 and 32) were +0.012 ns and +0.050 ns, and its release
+1.3 figures (run 29) +0.002 ns and +0.048 ns.

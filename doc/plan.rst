@@ -986,15 +986,26 @@ all four have run 31's MD5 sums. A0: setup +0.010 ns, hold +0.057 ns,
 B1: +0.035 ns, +0.056 ns, 23.65 mW, none added or moved; D0: +0.012 ns,
 +0.050 ns, 905,291 um2, 23.34 mW.
 
-The commits after release 1.4 put a diode beside every SRAM input that logic
-drives (Antennas at the macros above): release 1.4's D0 GDS had two SRAM
-address inputs over the antenna limit, which sign-off does not see. A0's
-global route wins back the diodes' area, and each trim round buffers an SRAM
-input net over its pin's slew limit at its driver. ``make check-antenna``
-reads each revision's final GDS among the own checks. Run 33 built A0 and D0
-with these changes in the development build. Run 34 ran ``make signoff
-SIGNOFF_FLAGS=--release`` at 0688841 from a clean checkout: D0 passed, A0
-failed only the comparison with its recorded excepted endpoints (12,818
-against 12,814), and B1 failed sign-off's antenna check on a revision tie net
-that its jumper-only routing left at 876.7, so 0688841 is not a release
-(runs/run34_release.rst).
+Release 1.5 puts a diode beside every SRAM input that logic drives (Antennas
+at the macros above): release 1.4's D0 GDS had two SRAM address inputs over
+the antenna limit, which sign-off does not see. A0's global route wins back
+the diodes' area, and each trim round buffers an SRAM input net over its pin's
+slew limit at its driver. ``make check-antenna`` reads each revision's final
+GDS among the own checks. Run 33 built A0 and D0 with these changes in the
+development build. Run 34 ran ``make signoff SIGNOFF_FLAGS=--release`` at
+0688841 from a clean checkout: D0 passed, A0 failed only the comparison with
+its recorded excepted endpoints (12,818 against 12,814), and B1 failed
+sign-off's antenna check on a revision tie net that ran 1,100 um from the
+far cell of its bit's pair, so 0688841 is not a release
+(runs/run34_release.rst). B1 now moves each changed revision bit to the
+nearest free tie cell of its new value (:doc:`eco`, B1 metal fix), and run
+35 signed off A0, B0 and B1 with ``--record`` and wrote their rows of
+``runs/signoff.csv`` (runs/run35_record.rst).
+
+Release 1.5 is commit 5140fa7. Run 36: ``make signoff SIGNOFF_FLAGS=--release
+NUM=8`` from a clean checkout gave SIGNOFF PASS for A0, B0, B1 and D0, with
+every own check, ``make check-antenna`` on each GDS among them, and the views
+of all four, in 3:05:42 (runs/run36_release.rst). A0: setup +0.026 ns, hold
++0.033 ns, 917,718 um2, 23.57 mW; B0: +0.040 ns, +0.059 ns, 919,415 um2,
+23.57 mW; B1: +0.040 ns, +0.059 ns, 23.57 mW, none added or moved; D0:
++0.025 ns, +0.041 ns, 907,389 um2, 23.31 mW.

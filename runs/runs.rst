@@ -332,3 +332,12 @@ router's total. Cell area excludes the twelve macros (1,155,200 um2).
      - clean (KLayout, main deck)
      - 917,718; B0 and B1 919,415
      - :doc:`run35_record`
+   * - 36
+     - 5140fa7 (release 1.5), clean clone, empty build folder
+     - make signoff --release NUM=8: SIGNOFF PASS for A0, B0, B1 and D0 under the release bars, each equal to its row (runs 35 and 31); every own check, check-antenna on each GDS among them, and every view passed; all four final databases with the MD5 sums of runs 35 and 34; 3:05:42
+     - A0 +0.026, B0 +0.040, B1 +0.040, D0 +0.025 (sign-off)
+     - A0 +0.033, B0 +0.059, B1 +0.059, D0 +0.041 (sign-off, fast)
+     - 0
+     - 0 (router), clean (KLayout, main deck)
+     - 917,718; B0 and B1 919,415; D0 907,389
+     - :doc:`run36_release`
