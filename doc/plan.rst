@@ -1008,4 +1008,5 @@ every own check, ``make check-antenna`` on each GDS among them, and the views
 of all four, in 3:05:42 (runs/run36_release.rst). A0: setup +0.026 ns, hold
 +0.033 ns, 917,718 um2, 23.57 mW; B0: +0.040 ns, +0.059 ns, 919,415 um2,
 23.57 mW; B1: +0.040 ns, +0.059 ns, 23.57 mW, none added or moved; D0:
-+0.025 ns, +0.041 ns, 907,389 um2, 23.31 mW.
++0.025 ns, +0.041 ns, 907,389 um2, 23.31 mW. The commits after 5140fa7
+change records and documents only.

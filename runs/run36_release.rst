@@ -108,3 +108,11 @@ DRC check ran the kit's main deck without the extra rules for a block of over
 10,000 cells. The sign-off logs are ``runs/run36_signoff_a0.txt``,
 ``runs/run36_signoff_b0.txt``, ``runs/run36_signoff_b1.txt`` and
 ``runs/run36_signoff_d0.txt``.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of 527f001 (this record's
+first commit, which changes records and documents only) passed in 511 s: the
+flow group and the function group (7 of 7 checks, B1's bench on its patched
+copy among them).
